@@ -1,0 +1,310 @@
+..
+   ===========================================================================
+   specification.rst : Nassa-DSL design specification
+   ===========================================================================
+
+============================
+Nassa-DSL Design Specification
+============================
+
+1. Overview
+===========
+
+Nassa-DSL applies the clover-improved Wilson operator to a stream of lattice
+sites. It is built in ASAP7 as a hierarchical hard macro of two levels. The
+tile, ``nassa_tile``, is hardened once and placed NUM_TILES times. The top,
+``nassa_dsl``, holds the AHB-Lite register file, the lattice sequencer, the
+per-tile credit counters and the tiles. Each tile starts a new site every 108
+cycles of the 1.125 GHz compute clock, so 16 tiles deliver 166.7 million sites
+per second. Every result is bit-exact against the reference model
+(``model/nassa_model.py``).
+
+Ports, formats and registers are given in the Nassa-DSL Interface
+Specification. This document gives the arithmetic, the tile schedule, the
+clocks and resets, the floorplan and the budgets.
+
+2. Levels, Clocks and Modes
+===========================
+
+The names below are used unchanged in the RTL, the constraints, the flow and
+the sign-off configuration.
+
+=================  ===================  ==========================================
+Item               Name                 Value
+=================  ===================  ==========================================
+tile level         ``nassa_tile``       hardened partition, one master
+top level          ``nassa_dsl``        NUM_TILES tiles and the control logic
+compute clock      ``clk``              0.889 ns (func), 10 ns (shift)
+fabric clock       ``fabric_clk``       2.0 ns (func), 10 ns (shift), asynchronous
+compute reset      ``rst_n``            active low, asynchronous at the top
+fabric reset       ``fabric_rst_n``     active low, synchronous to ``fabric_clk``
+modes              ``func``, ``shift``  ``scan_en`` held at 0 and 1
+=================  ===================  ==========================================
+
+Every flop is a plain D flop with a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. Clock gates are ASAP7 ICG cells behind the
+wrapper ``lib_clock_gate``, whose test enable is ``scan_en`` and whose enable
+is ORed with the local reset, so that every gated flop sees its reset edge.
+
+3. Arithmetic
+=============
+
+3.1 Number formats
+------------------
+
+A spinor component, a clover entry and a link entry are each a 16-bit two's
+complement mantissa. The value of a spinor mantissa ``m`` with the spinor's
+exponent ``e`` (8-bit two's complement) is ``m * 2**(e - 15)``. A clover
+mantissa uses the clover exponent in the same way. A link entry is a Q1.15
+value ``l * 2**-15`` with the hopping parameter folded in.
+
+3.2 Operator
+------------
+
+For the site ``x`` the tile computes
+
+    r(x) = A psi(x)
+         + sum over mu of  (1 - gamma_mu) L_mu(x) psi(x + mu)
+                         + (1 + gamma_mu) L_mu(x - mu)^dagger psi(x - mu)
+
+where ``A`` is the block-diagonal clover term (two Hermitian 6x6 blocks) and
+``L`` is the link with the factor ``-kappa`` already applied by the site store.
+The link beats of direction ``-mu`` carry ``L_mu(x - mu)`` as stored, and the
+tile forms the conjugate transpose.
+
+The spin basis is chiral (DeGrand-Rossi). The gamma matrices, rows listed
+top to bottom, are given in the table below.
+
+=========  ==========================================================
+Matrix     Rows
+=========  ==========================================================
+gamma_x    (0,0,0,i)  (0,0,i,0)  (0,-i,0,0)  (-i,0,0,0)
+gamma_y    (0,0,0,-1) (0,0,1,0)  (0,1,0,0)   (-1,0,0,0)
+gamma_z    (0,0,i,0)  (0,0,0,-i) (-i,0,0,0)  (0,i,0,0)
+gamma_t    (0,0,1,0)  (0,0,0,1)  (1,0,0,0)   (0,1,0,0)
+=========  ==========================================================
+
+3.3 Projection and reconstruction
+---------------------------------
+
+With ``s = +1`` for a forward direction and ``s = -1`` for a backward one, the
+projector ``(1 - s gamma_mu)`` forms two half-spinor components ``h0`` and
+``h1`` of three colors, and the two lower spins of the result follow from
+them. The following table gives every case. Lane 0 multiplies ``h0`` and lane
+1 multiplies ``h1``.
+
+=====  ====================  ====================  ====================  ====================
+mu     h0                    h1                    lane 0 lower target   lane 1 lower target
+=====  ====================  ====================  ====================  ====================
+x      psi0 - s*i*psi3       psi1 - s*i*psi2       spin 3, factor s*i    spin 2, factor s*i
+y      psi0 + s*psi3         psi1 - s*psi2         spin 3, factor s      spin 2, factor -s
+z      psi0 - s*i*psi2       psi1 + s*i*psi3       spin 2, factor s*i    spin 3, factor -s*i
+t      psi0 - s*psi2         psi1 - s*psi3         spin 2, factor -s     spin 3, factor -s
+=====  ====================  ====================  ====================  ====================
+
+The upper target of lane 0 is spin 0 and of lane 1 spin 1, each with factor
++1. The projection is exact: each part of ``h`` is the sum of two 16-bit
+values and is held in 17 bits. For color ``i`` the lane forms
+``chi[i] = sum over j of W[i][j] * h[j]``, with ``W = L`` for a forward
+direction and ``W[i][j] = conj(L[j][i])`` for a backward one, one product
+``W[i][j] * h[j]`` per cycle in the order ``i`` outer, ``j`` inner. Every
+product is added to the upper target of color ``i`` and, multiplied by the
+factor, to the lower target of color ``i``.
+
+3.4 Clover term
+---------------
+
+Block ``b`` (0 or 1) acts on the 6-vector ``v[3*k + c] = psi(x)[spin 2b+k][color c]``
+for ``k`` in 0 and 1. Row ``r`` of the block targets spin ``2b + r div 3`` and
+color ``r mod 3``. Lane 0 applies block 0 and lane 1 applies block 1, one
+product ``A[r][c] * v[c]`` per cycle, ``r`` outer and ``c`` inner. The entry
+``A[r][c]`` is the stored diagonal (real) for ``c = r``, the stored upper
+entry for ``c > r`` and the conjugate of the stored ``A[c][r]`` for ``c < r``.
+
+3.5 Alignment
+-------------
+
+Every product has a term scale: the spinor exponent ``e_n`` for a hopping
+term, and ``e_s + e_c`` (site spinor plus clover exponent, 10 bits signed)
+for a clover term. The site's largest scale is
+
+    S = max(e_s + e_c, e_n[0], ..., e_n[7]).
+
+Each neighbor spinor's mantissas are shifted right arithmetically by
+``min(S - e_n, 15)`` and the site spinor's by ``min(S - e_s - e_c, 15)``
+before projection. The shift truncates toward minus infinity. A shift of 15
+leaves only the sign (0 or -1), so larger differences are clamped to it.
+Every product and accumulator is then at the scale ``2**(S - 30)``.
+
+3.6 Products and accumulation
+-----------------------------
+
+Links and clover entries are Booth-recoded (radix 4, eight digits) when
+they are written into the operand buffers. A conjugate is formed by negating
+the stored digits of the imaginary part, never the operand, so that an entry
+of -32768 is conjugated exactly. A product of a 17-bit spinor part and a
+16-bit entry is exact. Each of the 24 accumulators (4 spins, 3 colors, real
+and imaginary) is 40 bits. The largest possible sum is below ``2**37``, so an
+accumulator never wraps.
+
+3.7 Renormalization
+-------------------
+
+After the site's last product the renormalizer treats the 24 accumulator
+values ``a`` as follows.
+
+1. ``n(a)`` is the least width in which ``a`` is a two's complement number
+   (1 for 0 and -1). ``N`` is the largest ``n(a)`` of the site, and
+   ``k = N - 16`` (from -15 to 24).
+2. The raw exponent is ``E = S - 15 + k``.
+3. If ``E < -128``, ``k`` is raised by ``-128 - E`` and the exponent is -128.
+   If ``E > 127``, ``k`` is lowered by ``E - 127`` and the exponent is 127.
+4. Each mantissa is ``a * 2**-k`` rounded to nearest, ties to even
+   (exact when ``k`` is 0 or less). A shift right beyond 41 places gives 0.
+5. A mantissa outside -32768 to 32767 is saturated to the nearer bound.
+6. The saturation flag of the site is set if a mantissa was saturated or
+   the exponent was clamped in step 3.
+
+The result is the 24 mantissas with the exponent ``E`` (after step 3).
+
+4. Tile
+=======
+
+4.1 Units
+---------
+
+The tile is built from the units listed below, one module each.
+
+======================  ===============================================================
+Unit                    Function
+======================  ===============================================================
+``tile_input``          port register, beat counter, acceptance windows
+``tile_unpack``         header decode, largest scale, alignment shift, projection
+``tile_operands``       site spinor, recoded clover, two direction buffers, operand registers
+``tile_lane`` (x2)      17-bit by recoded 16-bit complex multiply, carry-save result
+``tile_accumulators``   2 banks of 12 complex 40-bit accumulators, single-cycle loop
+``tile_renormalizer``   leading-sign detect, exponent, 24 shifters, rounding, saturation
+``tile_output``         result beats and skid buffer
+``tile_sequencer``      108-step product schedule, operand selects, bank swap, lane stall
+======================  ===============================================================
+
+4.2 Product schedule
+--------------------
+
+A site has 108 product steps per lane. Steps 0 to 35 are the clover rows
+(six steps a row), and steps ``36 + 9d`` to ``44 + 9d`` are direction ``d``
+(``d`` = 0 to 7 for +x, -x, +y, -y, +z, -z, +t, -t), nine steps each in the
+order of section 3.3. The sequencer issues at most one step a cycle. A step
+is issued only when the beats that it needs have passed the unpacker. It
+never waits for a beat of a later site, so a site whose own beats are
+complete always finishes, whether or not another site follows. The first
+step of a site also waits until its accumulator bank has been released by
+the renormalizer.
+
+Every step carries a valid bit through the lanes. The valid bits run on the
+free clock and are loaded with 0 in a cycle in which no step is issued, so a
+lane whose operands are held by its stalled clock gate never delivers the
+same product twice. An accumulator adds only a valid product.
+
+4.3 Input acceptance
+--------------------
+
+The beats of a site are accepted in order. The header is accepted when the
+previous site's beats are all accepted and its product step 99 has been
+issued (or the tile is idle), so that the new site's first step follows the
+previous site's last. The spinor and clover beats follow when the clover
+buffer is free. The six beats of direction ``d`` are accepted when direction
+buffer ``d mod 2`` is free, which it is once the products of direction
+``d - 2`` (of the previous site, for ``d`` below 2) have been issued.
+
+With an input offered without gaps and an output never held, every site is
+accepted and computed on the same schedule, shown in the table below, with
+the header at cycle 0.
+
+=====================================  =====================
+Event                                  Cycle
+=====================================  =====================
+header accepted                        0
+site spinor and clover beats           1 to 12
+direction 0 and 1 beats                13 to 24
+direction d beats (d from 2)           36 + 9d to 41 + 9d
+product steps                          9 to 116
+next header accepted                   108
+last result beat                       LATENCY (section 4.5)
+=====================================  =====================
+
+4.4 Output
+----------
+
+The renormalizer takes the finished bank two cycles after the site's last
+step and delivers the exponent and 24 mantissas to the output unit, which
+sends the header beat and six mantissa beats. ``tile_done`` is a one-cycle
+pulse in the cycle in which the last result beat is accepted, and
+``tile_saturated`` pulses with it for a site whose saturation flag is set.
+
+4.5 Latency
+-----------
+
+The tile latency is the number of ``clk`` cycles from the edge at which the
+header is accepted to the edge at which the last result beat is accepted,
+with an input offered without gaps and ``site_out_ready`` held at 1. It is
+the same for every site. The RTL gives LATENCY = 127 cycles, against the
+limit of 140.
+
+5. Top
+======
+
+5.1 Sweeps
+----------
+
+A command names an origin and an extent in x, y, z and t and a parity. The
+lattice sequencer walks the box in x-fastest order, with coordinates taken
+modulo the lattice dimensions, and skips sites of the wrong parity (the
+parity of a site is that of ``x + y + z + t``). The linear site index is
+``x + LX * (y + LY * (z + LZ * t))`` modulo ``2**24``. Commands are executed
+in order from a queue of four entries.
+
+5.2 Hand-out and credits
+------------------------
+
+Each tile may hold up to CREDIT_LIMIT sites between hand-out and the
+acceptance of its last result beat. A site is handed to an enabled tile with
+a credit, by a request on its row's site-request port. Within a row the tiles
+are taken round-robin, and when both rows can take the next site the row
+that did not take the last one is chosen. A credit is taken when the request
+is placed and returned by the tile's ``tile_done``.
+
+5.3 Busy and configuration
+--------------------------
+
+The engine is busy while a command is queued, the sequencer is walking or a
+site is outstanding. Busy is decided in the ``clk`` domain. A configuration
+write crosses to the ``clk`` domain, where it is applied only if the engine
+is idle and no command is accepted in the same cycle; otherwise it is
+rejected. The AHB-Lite slave holds the transfer until the answer returns and
+responds OKAY for an applied write and ERROR for a rejected one.
+
+6. Resets
+=========
+
+6.1 Compute reset
+-----------------
+
+``rst_n`` is synchronized by three flops, stretched to the flush length of
+16 cycles and carried to each tile through the spine's reset pipeline. While
+the compute logic is in reset or flushing, ``site_flush`` is 1,
+``cmd_ready``, ``site_in_ready``, ``site_req_valid`` and ``site_out_valid``
+are 0, and the queue, sequencer, credits, counters, configuration and every
+tile are cleared. The fabric domain sees the reset through a two-flop
+synchronizer and answers a configuration write that was waiting with ERROR.
+The minimum length of ``rst_n`` is 16 cycles of ``clk`` and 4 cycles of
+``fabric_clk``, with both clocks running.
+
+6.2 Fabric reset
+----------------
+
+``fabric_rst_n`` resets the AHB-Lite slave, its status copy and the
+interrupt. The slave accepts an access in the first cycle after the reset is
+released. The compute domain sees the reset through a two-flop synchronizer,
+clears its half of the crossings and keeps running. The minimum length of
+``fabric_rst_n`` is 4 cycles of ``fabric_clk``.
