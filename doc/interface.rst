@@ -88,14 +88,13 @@ Bits          Field
 [127:104]     reserved, ignored
 ============  ==============================================
 
-A spinor beat carries color ``c`` (beat ``c`` of the spinor) with fields
-0 to 7 holding the real and imaginary parts of spins 0, 1, 2 and 3, real
-first.
+A spinor beat carries color ``c`` (beat ``c`` of the spinor). Field ``2s``
+holds the real part and field ``2s + 1`` the imaginary part of spin ``s``.
 
 The 72 clover mantissas are numbered in the order in which the lanes use
 them and packed eight to a beat, mantissa ``k`` in field ``k mod 8`` of clover
-beat ``k div 8``. For row ``r`` = 0 to 5 and block ``b`` = 0 then 1, the row
-contributes the real diagonal ``A_b[r][r]`` and then the real and imaginary
+beat ``k div 8``. Rows are taken in order and, within a row, block 0 before
+block 1. For row ``r`` = 0 to 5 of block ``b``, the row contributes the real diagonal ``A_b[r][r]`` and then the real and imaginary
 parts of ``A_b[r][c]`` for ``c`` = r+1 to 5.
 
 A link holds the 18 values of ``L[i][j]`` in the order ``i``, ``j``, real

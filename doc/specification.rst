@@ -160,7 +160,9 @@ values ``a`` as follows.
 3. If ``E < -128``, ``k`` is raised by ``-128 - E`` and the exponent is -128.
    If ``E > 127``, ``k`` is lowered by ``E - 127`` and the exponent is 127.
 4. Each mantissa is ``a * 2**-k`` rounded to nearest, ties to even
-   (exact when ``k`` is 0 or less). A shift right beyond 41 places gives 0.
+   (exact when ``k`` is 0 or less). After step 3, ``k`` lies between -112
+   and 24, so the hardware must saturate a nonzero value that a long left
+   shift would carry out of 16 bits rather than shift it.
 5. A mantissa outside -32768 to 32767 is saturated to the nearer bound.
 6. The saturation flag of the site is set if a mantissa was saturated or
    the exponent was clamped in step 3.

@@ -1,0 +1,159 @@
+..
+   ===========================================================================
+   design_review.rst : findings of the plan reviews and their cover
+   ===========================================================================
+
+==========================
+Nassa-DSL Design Review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed twice before design work by readers who were given
+only the requirements and the plan. Every finding is listed below with the
+fix that the specification adopted and the test or run that covers it. A
+bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
+``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - At about 2 W/mm2 and one feed point per 50 um bump the top alone drops
+       3.4 to 3.9 %, over a 1.5 % top share, while a tile drops about 0.2 %.
+     - serious
+     - Drop shared as 0.5 % tile and 2.5 % top. Each bump modelled as the
+       points of the M9 straps under its 16 um pad.
+     - sign-off ir at both levels (*open*)
+   * - R2
+     - A 72 x 90 um tile sized from pre-scan area ends at 72 to 77 % after
+       scan, hold buffers, tree and clones.
+     - serious
+     - First outline is the synthesized area times 1.2 at 62 %, corrected
+       from the first routed run.
+     - utilization item of the floorplan check on the placed tile; routed
+       tile in runs/ (*open*)
+   * - R3
+     - 3,136 stream ports without a buffer fail the top's electrical check.
+     - serious
+     - A strip of port buffers about 4 um deep between each tile's stream
+       edge and the die edge.
+     - sign-off electrical and flat stream timing at the top (*open*)
+   * - R4
+     - Operand select, Booth recoding, partial products and a six-level
+       tree take 1,030 ps at SS in RVT against 862 ps.
+     - serious
+     - Entries are Booth-recoded when written, and operands are selected
+       into a register one cycle ahead, so the multiply stage holds only
+       the partial products and the tree.
+     - placed timing of the tile at SS and the stage-balance report, in
+       runs/
+   * - R5
+     - Tile pins driven early by the tile's insertion from the spine
+       registers' leaf fail hold on ``rst_n`` by about 63 ps at FF.
+     - serious
+     - Each leaf drives the tile pins directly and the spine registers
+       through a delay matched to the tile's insertion.
+     - flat timing at SS and FF and the skew script (*open*)
+   * - R6
+     - Through a two-flop synchronizer the AHB slave leaves reset one edge
+       late and loses a write issued in the first cycle after reset.
+     - serious
+     - ``fabric_rst_n`` is synchronous to ``fabric_clk`` and used directly
+       by the slave.
+     - ``top test=fabric_reset``
+   * - R7
+     - A missing input beat gating only the lane registers lets the
+       accumulators add the held product again.
+     - serious
+     - Every product carries a valid bit, and an accumulator adds only a
+       valid product. The stall also stops the sequencer.
+     - ``tile test=gaps`` (two seeds)
+   * - R8
+     - A false path on ``scan_out`` removes its hold check, and the SI
+       pin's arcs keep ``scan_in`` timed with ``scan_en`` at 0.
+     - serious
+     - Every chain's input and output are ANDed with ``scan_en`` at both
+       levels.
+     - sign-off sdc and constrained checks in both modes (early run in
+       CI), scan shift simulation (*open*)
+   * - R9
+     - An H-tree to N/2 columns cannot balance 6 or 7 columns.
+     - minor
+     - H-tree for 8 columns, a trunk with delay-matched taps for 6 or 7.
+     - skew and insertion script at the chosen tile count (*open*)
+   * - R10
+     - A flop behind a gate whose enable is low in reset never sees the
+       reset edge.
+     - minor
+     - The clock-gate wrapper ORs the local reset into its enable.
+     - four-state reset simulation (*open*), gate-level runs from random
+       starts (sign-off gatesim, *open*)
+   * - R11
+     - A 77 um column pitch puts tile pins off the top's M5 tracks.
+     - minor
+     - Tile width and channel are multiples of 1.728 um and the tile height
+       an even number of rows.
+     - floorplan check in CI
+   * - R12
+     - A stored imaginary part of -32768 cannot be negated in 16 bits.
+     - minor
+     - Conjugation negates the stored Booth digits.
+     - ``tile test=extreme``
+   * - N1
+     - With three credits a tile stays busy only while the store answers
+       within about 180 cycles.
+     - note
+     - Stated in the integration notes.
+     - ``top test=workload`` (prompt store)
+   * - N2
+     - After a compute reset the store must restart a tile's input at a
+       header, because the stream carries no start-of-site marker.
+     - note
+     - Covered by C2 below.
+     - ``top test=compute_reset``
+   * - C1
+     - The last site of a sweep stalls for want of the next header, and a
+       late next header delays the previous site.
+     - serious
+     - The product schedule of a site depends only on its own beats. The
+       next header is accepted only after step 99 of the previous site.
+     - ``tile test=last_site``
+   * - C2
+     - After ``rst_n`` alone in mid-traffic the tile takes leftover beats of
+       the site store as a header, and old requests return credits that
+       were never taken.
+     - serious
+     - The top output ``site_flush`` reports the compute reset and the
+       flush. The store drops every unfinished request and partial site
+       while it is 1.
+     - ``top test=compute_reset``
+   * - C3
+     - A lane stalled by its clock gate holds a product with its valid bit,
+       and the accumulators add it in every stalled cycle.
+     - serious
+     - The valid bits run on the free clock and are loaded with 0 in a
+       cycle with no step.
+     - ``tile test=gaps`` (long gaps inside a direction)
+   * - C4
+     - A configuration write meeting a new command can change the lattice
+       dimensions in mid-sweep, because busy reaches the fabric domain late.
+     - serious
+     - Busy is decided in the ``clk`` domain, where an applied write and an
+       accepted command exclude each other. The write is answered OKAY or
+       ERROR from there.
+     - ``top test=config_race``
+
+2. Open Cover
+=============
+
+Rows marked *open* need a routed layout or a script of the next stage
+(routing, the designed clock tree, the scan shift and four-state
+simulations). They are carried in ``signoff/pending`` until they run.
