@@ -132,8 +132,8 @@ Bits        Field
 ==========  ====================================
 
 ``cmd_ready`` is 0 while the queue holds four commands, while the engine is
-disabled, in a cycle in which a configuration write is applied, and in
-reset.
+disabled, for two cycles when a configuration write is decided, and in
+reset or flush.
 
 5. Site Requests
 ================
@@ -187,9 +187,10 @@ them crosses to the ``clk`` domain and the slave holds ``ahb_readyout`` at 0
 until the answer returns. The write is applied when the engine is idle and
 no command is accepted in the same ``clk`` cycle, and is then answered OKAY.
 Otherwise it is rejected, leaves the register unchanged and is answered
-ERROR. A write to CONTROL that only clears the enable is applied even when
-the engine is busy; hand-outs then stop, and sites already handed out
-complete. A CREDIT value of 0 or above 4 is stored as 4. Reads of every
+ERROR. A write to CONTROL that leaves the tile mask unchanged is applied
+even when the engine is busy. Clearing the enable pauses the queue and the
+walk (the engine stays busy and sites already handed out complete), and
+setting it again resumes them. A CREDIT value of 0 or above 4 is stored as 4. Reads of every
 register return a copy that the ``clk`` domain refreshes continuously; the
 copy that follows an answered write holds the written value.
 

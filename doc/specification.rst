@@ -282,8 +282,9 @@ is placed and returned by the tile's ``tile_done``.
 The engine is busy while a command is queued, the sequencer is walking or a
 site is outstanding. Busy is decided in the ``clk`` domain. A configuration
 write crosses to the ``clk`` domain, where it is applied only if the engine
-is idle and no command is accepted in the same cycle; otherwise it is
-rejected. The AHB-Lite slave holds the transfer until the answer returns and
+is idle and no command is accepted in the same cycle. Otherwise it is
+rejected, except for a CONTROL write that keeps the tile mask, which pauses
+or resumes the sweep. The AHB-Lite slave holds the transfer until the answer returns and
 responds OKAY for an applied write and ERROR for a rejected one.
 
 6. Resets
