@@ -64,13 +64,13 @@ below.
 The budgets below are counted from the mean clock arrival at the macro's
 registers.
 
-===================================  ==============  ==========  ===========
-Ports                                Clock           Input max   Output max
-===================================  ==============  ==========  ===========
-``site_*``, ``cmd_*``                ``clk``         444 ps      400 ps
-``ahb_*``, ``irq``, ``fabric_rst_n`` ``fabric_clk``  800 ps      800 ps
-every port in mode shift             both            3.0 ns      3.0 ns
-===================================  ==============  ==========  ===========
+======================================  ==============  ==========  ===========
+Ports                                   Clock           Input max   Output max
+======================================  ==============  ==========  ===========
+``site_*``, ``cmd_*``                   ``clk``         444 ps      400 ps
+``ahb_*``, ``irq``, ``fabric_rst_n``    ``fabric_clk``  800 ps      800 ps
+every port in mode shift                both            3.0 ns      3.0 ns
+======================================  ==============  ==========  ===========
 
 Inputs are timed with a BUFx4_ASAP7_75t_R driver. Loads are 4 fF, and 8 fF
 on the AHB-Lite ports.

@@ -78,15 +78,15 @@ Beats    Content
 
 The header fields are listed below. Exponents are 8-bit two's complement.
 
-============  ==============================================
-Bits          Field
-============  ==============================================
-[23:0]        site index
-[31:24]       exponent of the site spinor, e_s
-[39:32]       exponent of the clover blocks, e_c
-[47+8d:40+8d] exponent of the neighbor spinor of direction d
-[127:104]     reserved, ignored
-============  ==============================================
+===============  ==============================================
+Bits             Field
+===============  ==============================================
+[23:0]           site index
+[31:24]          exponent of the site spinor, e_s
+[39:32]          exponent of the clover blocks, e_c
+[47+8d:40+8d]    exponent of the neighbor spinor of direction d
+[127:104]        reserved, ignored
+===============  ==============================================
 
 A spinor beat carries color ``c`` (beat ``c`` of the spinor). Field ``2s``
 holds the real part and field ``2s + 1`` the imaginary part of spin ``s``.

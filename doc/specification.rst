@@ -3,9 +3,9 @@
    specification.rst : Nassa-DSL design specification
    ===========================================================================
 
-============================
+==============================
 Nassa-DSL Design Specification
-============================
+==============================
 
 1. Overview
 ===========
@@ -41,8 +41,10 @@ fabric reset       ``fabric_rst_n``     active low, synchronous to ``fabric_clk`
 modes              ``func``, ``shift``  ``scan_en`` held at 0 and 1
 =================  ===================  ==========================================
 
-Every flop is a plain D flop with a synchronous reset, because no ASAP7 scan
-flop has an asynchronous reset. Clock gates are ASAP7 ICG cells behind the
+Every flop is a plain D flop. Control state has a synchronous reset, because
+no ASAP7 scan flop has an asynchronous reset. Data registers that are always
+written before they are read (operand buffers, products, accumulators and
+results) have no reset. Clock gates are ASAP7 ICG cells behind the
 wrapper ``lib_clock_gate``, whose test enable is ``scan_en`` and whose enable
 is ORed with the local reset, so that every gated flop sees its reset edge.
 
@@ -196,8 +198,12 @@ Unit                    Function
 A site has 108 product steps per lane. Steps 0 to 35 are the clover rows
 (six steps a row), and steps ``36 + 9d`` to ``44 + 9d`` are direction ``d``
 (``d`` = 0 to 7 for +x, -x, +y, -y, +z, -z, +t, -t), nine steps each in the
-order of section 3.3. The sequencer issues at most one step a cycle. A step
-is issued only when the beats that it needs have passed the unpacker. It
+order of section 3.3. A step is issued when its operands are loaded into
+the operand registers, and its product is registered one cycle later. The
+sequencer issues at most one step a cycle. A step is issued only when the
+beats that it needs have passed the unpacker: clover row ``r`` needs the
+first 6, 8, 10, 11, 12 and 12 spinor and clover beats for ``r`` = 0 to 5,
+and a direction needs all six of its beats. It
 never waits for a beat of a later site, so a site whose own beats are
 complete always finishes, whether or not another site follows. The first
 step of a site also waits until its accumulator bank has been released by
@@ -230,9 +236,11 @@ header accepted                        0
 site spinor and clover beats           1 to 12
 direction 0 and 1 beats                13 to 24
 direction d beats (d from 2)           36 + 9d to 41 + 9d
-product steps                          9 to 116
+steps issued                           8 to 115
+products registered                    9 to 116
+renormalizer stages                    118 and 119
+result beats                           121 to 127
 next header accepted                   108
-last result beat                       LATENCY (section 4.5)
 =====================================  =====================
 
 4.4 Output
@@ -241,8 +249,10 @@ last result beat                       LATENCY (section 4.5)
 The renormalizer takes the finished bank two cycles after the site's last
 step and delivers the exponent and 24 mantissas to the output unit, which
 sends the header beat and six mantissa beats. ``tile_done`` is a one-cycle
-pulse in the cycle in which the last result beat is accepted, and
-``tile_saturated`` pulses with it for a site whose saturation flag is set.
+pulse in the cycle after the one in which the last result beat is accepted,
+and ``tile_saturated`` pulses with it for a site whose saturation flag is
+set. Both are flop outputs, so no path runs from ``site_out_ready`` to an
+output pin.
 
 4.5 Latency
 -----------
@@ -251,7 +261,9 @@ The tile latency is the number of ``clk`` cycles from the edge at which the
 header is accepted to the edge at which the last result beat is accepted,
 with an input offered without gaps and ``site_out_ready`` held at 1. It is
 the same for every site. The RTL gives LATENCY = 127 cycles, against the
-limit of 140.
+limit of 140. The tile's own ``rst_n`` must be low for at least 2 cycles,
+and the tile accepts its first header in the second cycle after it is
+released.
 
 5. Top
 ======
