@@ -1,0 +1,84 @@
+# ==============================================================================
+# tools.mk : tool commands and flow variables
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+
+PNR_EXE = $(shell command -v $(PNR))
+
+# Threads per run
+THREADS ?= 4
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIGNOFF) --version)
+
+# ------------------------------------------------------------------------------
+# Stock flow on the placer
+# ------------------------------------------------------------------------------
+# Netlists come from our own synthesis (SYNTH_NETLIST_FILES, set per level)
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# Slow corner Liberty of the Vt flavours given
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_ss_libs = $(foreach vt,$(1),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Vt flavours by level, first one gives the flops
+TILE_VTS ?= LVT RVT SLVT
+TOP_VTS  ?= LVT RVT
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_TCL = tools/synth.tcl
+
+# $(call synth_cmd,TOP,OUT_DIR,SDC,VTS,EXTRA,FILES)
+synth_cmd = $(SYNTH) $(SYNTH_TCL) $(1) $(2) $(3) "$(4)" $(THREADS) $(5) $(6)
+synth_blackbox = -blackbox $(1)
+
+# At most 32% SLVT cells in the tile
+TILE_SYNTH_OPTIONS = -max_slvt 32
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+EQUIV_SCRIPT = tools/eqcheck/check.sh
+EQUIV_WALL  ?= 1200
+
+# $(call equiv_cmd,WORK,TOP,NETLIST,STAGES,LIBS,CLOCKS,FILES)
+equiv_cmd = $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(THREADS) $(EQUIV_WALL) $(7)
+
+# Inputs of the equivalence step
+EQUIV_INPUTS = $(EQUIV_SCRIPT) tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py tools/eqcheck/write_netlist.tcl
+
+# $(call placed_netlist_cmd,ODB,NETLIST): Verilog of a placed database
+placed_netlist_cmd = NETLIST_ODB=$(1) NETLIST_OUT=$(2) $(PNR_EXE) -no_init -exit tools/eqcheck/write_netlist.tcl
+
+# ------------------------------------------------------------------------------
+# Presence of the tools
+# ------------------------------------------------------------------------------
+REQUIRED_COMMANDS = $(SYNTH) $(PNR) $(EQUIV) $(SIGNOFF) $(PYTHON) make awk sha256sum
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for command in $(REQUIRED_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "ci: $$command is not installed" >&2; missing=1; }; \
+	done; \
+	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "ci: no ASAP7 platform under $(FLOW_HOME)" >&2; missing=1; }; \
+	exit $$missing
