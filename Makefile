@@ -1,0 +1,236 @@
+# ==============================================================================
+# Makefile : synthesis, checks and sign-off of Nassa-DSL
+# ==============================================================================
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD     := build
+BUILD_DIR := $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# Each level takes its RTL list from its design description
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+TILE_DESIGN := designs/nassa_tile.json
+TOP_DESIGN  := design.json
+TILE_RTL    := $(if $(wildcard $(TILE_DESIGN)),$(call json_files,$(TILE_DESIGN)),$(wildcard rtl/lib/*.sv rtl/tile/*.sv))
+TOP_RTL     := $(if $(wildcard $(TOP_DESIGN)),$(call json_files,$(TOP_DESIGN)),$(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv))
+
+# ------------------------------------------------------------------------------
+# Results shared with the layout flow
+# ------------------------------------------------------------------------------
+TILE_SYNTH_DIR   := $(BUILD)/nassa_tile/synth
+TOP_SYNTH_DIR    := $(BUILD)/nassa_dsl/synth
+TILE_NETLIST     := $(TILE_SYNTH_DIR)/nassa_tile.v
+TOP_NETLIST      := $(TOP_SYNTH_DIR)/nassa_dsl.v
+TILE_SDC         := $(TILE_SYNTH_DIR)/nassa_tile.sdc
+TILE_SHIFT_SDC   := $(TILE_SYNTH_DIR)/nassa_tile_shift.sdc
+TILE_VIEWS_SDC   := $(TILE_SYNTH_DIR)/nassa_tile_views.sdc
+TOP_SDC          := $(TOP_SYNTH_DIR)/nassa_dsl.sdc
+TOP_SHIFT_SDC    := $(TOP_SYNTH_DIR)/nassa_dsl_shift.sdc
+
+TILE_CONSTRAINTS := $(wildcard constraints/nassa_tile_*.sdc)
+TOP_CONSTRAINTS  := $(wildcard constraints/nassa_dsl_*.sdc)
+
+-include flow/flow.mk
+
+# Layout flow inputs follow the synthesis results
+$(BUILD)/nassa_tile/stamps/floorplan: | $(TILE_NETLIST) $(TILE_SDC)
+$(BUILD)/nassa_dsl/stamps/floorplan: | $(TOP_NETLIST) $(TOP_SDC)
+
+# Last database of the tile's CI flow, and what the early checks read
+TILE_PLACED_ODB  ?= $(BUILD)/nassa_tile/place/nassa_tile.odb
+TILE_EARLY_INPUT ?= $(BUILD)/nassa_tile/place/nassa_tile.def
+TOP_EARLY_INPUT  ?= $(TOP_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so stages follow content and not file dates.
+# $(call content_stamp,STAMP,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Inline the shared constraint files, so that a copy reads alone.
+# $(call flatten_sdc,IN,OUT)
+define flatten_sdc
+	@awk '/^source \[file join \[file dirname \[info script\]\] [^ ]+\]$$/ { \
+	        name = $$NF; sub(/\]$$/, "", name); path = "constraints/" name; \
+	        while ((getline line < path) > 0) print line; close(path); next } \
+	      { print }' $(1) > $(2)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Constraint copies
+# ------------------------------------------------------------------------------
+$(TILE_SDC): constraints/nassa_tile_func.sdc constraints/nassa_tile_ports.sdc
+	@mkdir -p $(@D)
+	$(call flatten_sdc,$<,$@)
+$(TILE_SHIFT_SDC): constraints/nassa_tile_shift.sdc constraints/nassa_tile_ports.sdc
+	@mkdir -p $(@D)
+	$(call flatten_sdc,$<,$@)
+$(TILE_VIEWS_SDC): $(TILE_SDC) constraints/nassa_tile_views.sdc
+	@mkdir -p $(@D)
+	{ grep -v '^source ' constraints/nassa_tile_views.sdc; cat $(TILE_SDC); } > $@
+$(TOP_SDC): constraints/nassa_dsl_func.sdc constraints/nassa_dsl_ports.sdc
+	@mkdir -p $(@D)
+	$(call flatten_sdc,$<,$@)
+$(TOP_SHIFT_SDC): constraints/nassa_dsl_shift.sdc constraints/nassa_dsl_ports.sdc
+	@mkdir -p $(@D)
+	$(call flatten_sdc,$<,$@)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+.PHONY: synth-tile synth-top
+synth-tile: $(TILE_NETLIST) $(TILE_SHIFT_SDC) $(TILE_VIEWS_SDC)
+synth-top: $(TOP_NETLIST) $(TOP_SHIFT_SDC)
+
+$(TILE_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TILE_RTL) $(TILE_CONSTRAINTS) $(SYNTH_TCL) tools/tools.mk,$(TILE_VTS) $(TILE_SYNTH_OPTIONS) $(TOOL_VERSIONS))
+
+$(TOP_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_CONSTRAINTS) $(SYNTH_TCL) tools/tools.mk,$(TOP_VTS) $(TOOL_VERSIONS))
+
+$(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.sha256 $(TILE_SDC)
+	@echo "synthesis: nassa_tile"
+	@rm -rf $(TILE_SYNTH_DIR)/reports $(TILE_SYNTH_DIR)/stages
+	@start=$$SECONDS; \
+	$(call synth_cmd,nassa_tile,$(TILE_SYNTH_DIR),$(TILE_SDC),$(TILE_VTS),$(TILE_SYNTH_OPTIONS),$(TILE_RTL)) \
+	  > $(TILE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "seconds          $$((SECONDS - start))" >> $(TILE_SYNTH_DIR)/summary.txt
+	@cat $(TILE_SYNTH_DIR)/summary.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256 $(TOP_SDC)
+	@echo "synthesis: nassa_dsl, tile as a black box"
+	@rm -rf $(TOP_SYNTH_DIR)/reports $(TOP_SYNTH_DIR)/stages
+	@start=$$SECONDS; \
+	$(call synth_cmd,nassa_dsl,$(TOP_SYNTH_DIR),$(TOP_SDC),$(TOP_VTS),$(call synth_blackbox,nassa_tile),$(TOP_RTL)) \
+	  > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "seconds          $$((SECONDS - start))" >> $(TOP_SYNTH_DIR)/summary.txt
+	@cat $(TOP_SYNTH_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the tile's placed netlist with its RTL
+# ------------------------------------------------------------------------------
+TILE_EQUIV_DIR := $(BUILD)/nassa_tile/equiv
+
+.PHONY: equiv-tile
+equiv-tile: $(TILE_EQUIV_DIR)/passed
+
+$(TILE_EQUIV_DIR)/inputs.sha256: FORCE | $(TILE_PLACED_ODB) $(TILE_NETLIST)
+	$(call content_stamp,$@,$(TILE_PLACED_ODB) $(TILE_NETLIST) $(TILE_RTL) $(EQUIV_INPUTS) tools/tools.mk,$(TILE_VTS) $(EQUIV_WALL) $(TOOL_VERSIONS))
+
+$(TILE_EQUIV_DIR)/passed: $(TILE_EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	$(call placed_netlist_cmd,$(TILE_PLACED_ODB),$(TILE_EQUIV_DIR)/nassa_tile.v) > $(TILE_EQUIV_DIR)/write_netlist.log
+	$(call equiv_cmd,$(TILE_EQUIV_DIR)/run,nassa_tile,$(TILE_EQUIV_DIR)/nassa_tile.v,$(TILE_SYNTH_DIR)/stages,$(call asap7_ss_libs,$(TILE_VTS)),clk,$(TILE_RTL))
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+FRONT_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: early early-tile early-top front front-tile front-top signoff
+early: early-tile early-top
+
+$(BUILD)/nassa_tile/place/nassa_tile.def: $(TILE_PLACED_ODB)
+
+early-tile: $(TILE_EARLY_INPUT)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml --early $(TILE_EARLY_INPUT)
+
+early-top: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --early $(TOP_EARLY_INPUT)
+
+front: front-tile front-top
+
+front-tile:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml --only $(FRONT_CHECKS)
+
+front-top:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
+
+signoff:
+	@echo "signoff: the tile and top are not yet routed, so no GDS exists to sign off." >&2
+	@echo "signoff: run 'make early' and 'make front' for the checks available before routing." >&2
+	@exit 1
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Three lanes run side by side, each in its own make so that no job server
+# reaches the layout flow. A failed synthesis or placement stops its lane, and
+# every step that did not pass counts as failed.
+CI_DIR    := $(BUILD)/ci
+CI_GATES  := synth-tile synth-top place-tile
+CI_LANE_1 := front-top
+CI_LANE_2 := front-tile synth-top early-top
+CI_LANE_3 := synth-tile place-tile check-tile-floorplan equiv-tile early-tile
+CI_STEPS  := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory ci-lane-1 & \
+	$(MAKE) --no-print-directory ci-lane-2 & \
+	$(MAKE) --no-print-directory ci-lane-3 & \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=$$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "not run"); \
+	  printf '%-20s %s\n' "$$step" "$$result"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$((SECONDS - start)) s"; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo passed > $(CI_DIR)/$$step.result; \
+	    echo "== $$step passed ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo failed > $(CI_DIR)/$$step.result; \
+	    echo "== $$step FAILED ($$((SECONDS - start)) s), last lines of $(CI_DIR)/$$step.log:"; \
+	    tail -30 $(CI_DIR)/$$step.log; \
+	    case " $(CI_GATES) " in *" $$step "*) exit 0 ;; esac; \
+	  fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Everything from committed files
+# ------------------------------------------------------------------------------
+.PHONY: all
+all: synth-tile synth-top place-tile equiv-tile early front
+
+# ------------------------------------------------------------------------------
+# Help
+# ------------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "all                    every result below, from committed files"
+	@echo "synth-tile synth-top   synthesis of each level"
+	@echo "equiv-tile           tile's placed netlist against its RTL"
+	@echo "early                  sign-off's early checks on both levels"
+	@echo "front                  sign-off's front end on both levels"
+	@echo "ci                     every CI step, counted"
+	@echo "signoff                full sign-off (needs routed layouts)"
