@@ -1,0 +1,170 @@
+# ==============================================================================
+# flow.mk : floorplan and placement of tile and top
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR     := flow
+BUILD_DIR    ?= build
+
+TILE_NETLIST ?= $(BUILD_DIR)/nassa_tile/synth/nassa_tile.v
+TILE_SDC     ?= constraints/nassa_tile.sdc
+TILE_VIEWS_SDC ?= $(dir $(TILE_NETLIST))nassa_tile_views.sdc
+TOP_NETLIST  ?= $(BUILD_DIR)/nassa_dsl/synth/nassa_dsl.v
+TOP_SDC      ?= constraints/nassa_dsl.sdc
+TILE_OUT     := $(BUILD_DIR)/nassa_tile
+TOP_OUT      := $(BUILD_DIR)/nassa_dsl
+IMAGE_DIR    ?= doc/images
+
+STDCELL_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The platform assigns its own list after the design's, so only the command
+# line can add to it.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
+
+TILE_VTS     ?= LVT RVT SLVT
+TOP_VTS      ?= LVT RVT
+flow_vts      = $(if $(filter nassa_tile,$(1)),$(TILE_VTS),$(TOP_VTS))
+
+# $(call orfs,DESIGN,NETLIST,SDC,TARGETS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
+  WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) \
+  NASSA_OUT=$(abspath $(BUILD_DIR)/$(1)) NASSA_TILE=$(abspath $(TILE_OUT)/abstract) \
+  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+  'DONT_USE_CELLS=$(ORFS_DONT_USE)' 'ASAP7_USE_VT=$(call flow_vts,$(1))' \
+  $(ORFS_TOOL_VARS) $(4)
+
+orfs_results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+orfs_reports = $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base
+
+# $(call keep_stage,DESIGN,ORFS_ODB,STAGE): database and DEF of a stage
+keep_stage = mkdir -p $(BUILD_DIR)/$(1)/$(3) && \
+  cp $(call orfs_results,$(1))/$(2) $(BUILD_DIR)/$(1)/$(3)/$(1).odb && \
+  NASSA_ODB=$(BUILD_DIR)/$(1)/$(3)/$(1).odb NASSA_DEF=$(BUILD_DIR)/$(1)/$(3)/$(1).def \
+  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/write_def.tcl > $(BUILD_DIR)/$(1)/$(3)/write_def.log
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs
+# changes, so a touched but unchanged input redoes no stage.
+# $(call flow_stamp,FILE,INPUTS)
+flow_stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: floorplan-tile place-tile dplace-tile abstract-tile floorplan-top place-top \
+  check-floorplan check-tile-floorplan check-floorplan-faults pictures
+
+FLOW_ALWAYS:
+
+# ------------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------------
+
+TILE_FLOORPLAN_IN := $(TILE_NETLIST) $(TILE_SDC) $(FLOW_DIR)/floorplan.py \
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_tile.tcl \
+  $(FLOW_DIR)/nassa_tile/config.mk
+TILE_PLACE_IN := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/unit_seed.tcl $(FLOW_DIR)/keep_seed.tcl $(FLOW_DIR)/report_timing.tcl
+
+$(TILE_OUT)/stamps/floorplan: FLOW_ALWAYS $(TILE_NETLIST) $(TILE_SDC)
+	@$(call flow_stamp,$@,$(TILE_FLOORPLAN_IN))
+
+$(TILE_OUT)/stamps/place: FLOW_ALWAYS
+	@$(call flow_stamp,$@,$(TILE_PLACE_IN))
+
+floorplan-tile: $(TILE_OUT)/floorplan/nassa_tile.odb
+place-tile: $(TILE_OUT)/place/nassa_tile.odb
+dplace-tile: $(TILE_OUT)/dplace/nassa_tile.odb
+abstract-tile: $(TILE_OUT)/abstract/nassa_tile.lef
+
+$(TILE_OUT)/floorplan/nassa_tile.odb: $(TILE_OUT)/stamps/floorplan
+	rm -rf $(TILE_OUT)/orfs $(TILE_OUT)/flow
+	$(PYTHON) $(FLOW_DIR)/floorplan.py tile --design nassa_tile --netlist $(TILE_NETLIST) \
+	  $(addprefix --lef ,$(STDCELL_LEFS)) --out $(TILE_OUT)/flow
+	mkdir -p $(call orfs_results,nassa_tile)
+	cp $(TILE_NETLIST) $(call orfs_results,nassa_tile)/1_2_yosys.v
+	cp $(TILE_SDC) $(call orfs_results,nassa_tile)/1_2_yosys.sdc
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-1_synth do-floorplan)
+	$(call keep_stage,nassa_tile,2_floorplan.odb,floorplan)
+
+$(TILE_OUT)/place/nassa_tile.odb: $(TILE_OUT)/floorplan/nassa_tile.odb $(TILE_OUT)/stamps/place
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
+	$(call keep_stage,nassa_tile,3_4_place_resized.odb,place)
+	$(if $(placed_netlist_cmd),$(call placed_netlist_cmd,$(TILE_OUT)/place/nassa_tile.odb,$(TILE_OUT)/place/nassa_tile.v))
+	cp $(call orfs_reports,nassa_tile)/nassa_resize_timing.rpt $(TILE_OUT)/place/timing.rpt
+	head -n 40 $(TILE_OUT)/place/timing.rpt
+
+$(TILE_OUT)/dplace/nassa_tile.odb: $(TILE_OUT)/place/nassa_tile.odb
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call keep_stage,nassa_tile,3_place.odb,dplace)
+	cp $(call orfs_reports,nassa_tile)/nassa_detail_place_timing.rpt $(TILE_OUT)/dplace/timing.rpt
+	head -n 40 $(TILE_OUT)/dplace/timing.rpt
+
+# Views come from a copy of the placed tile with the views' constraints, which
+# name no input driver, and from one corner a session, or every view gets the
+# slow clock-to-output.
+$(TILE_OUT)/abstract/nassa_tile.lef: $(TILE_OUT)/dplace/nassa_tile.odb $(TILE_VIEWS_SDC)
+	cp $(call orfs_results,nassa_tile)/3_place.odb $(call orfs_results,nassa_tile)/3_9_views.odb
+	cp $(TILE_VIEWS_SDC) $(call orfs_results,nassa_tile)/3_9_views.sdc
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=slow)
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-generate_abstract ABSTRACT_SOURCE=3_9_views CORNERS=fast)
+	mkdir -p $(TILE_OUT)/abstract
+	cp $(call orfs_results,nassa_tile)/nassa_tile_slow.lib $(call orfs_results,nassa_tile)/nassa_tile_fast.lib $(TILE_OUT)/abstract/
+	cp $(call orfs_results,nassa_tile)/nassa_tile.lef $@
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+TOP_FLOORPLAN_IN := $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/floorplan.py \
+  $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/nassa_dsl/config.mk
+TOP_PLACE_IN := $(FLOW_DIR)/report_timing.tcl
+
+$(TOP_OUT)/stamps/floorplan: FLOW_ALWAYS $(TOP_NETLIST) $(TOP_SDC)
+	@$(call flow_stamp,$@,$(TOP_FLOORPLAN_IN))
+
+$(TOP_OUT)/stamps/place: FLOW_ALWAYS
+	@$(call flow_stamp,$@,$(TOP_PLACE_IN))
+
+floorplan-top: $(TOP_OUT)/floorplan/nassa_dsl.odb
+place-top: $(TOP_OUT)/place/nassa_dsl.odb
+
+$(TOP_OUT)/floorplan/nassa_dsl.odb: $(TOP_OUT)/stamps/floorplan $(TILE_OUT)/abstract/nassa_tile.lef
+	rm -rf $(TOP_OUT)/orfs $(TOP_OUT)/flow
+	$(PYTHON) $(FLOW_DIR)/floorplan.py top --design nassa_dsl --netlist $(TOP_NETLIST) \
+	  $(addprefix --lef ,$(STDCELL_LEFS)) --tile-lef $(TILE_OUT)/abstract/nassa_tile.lef --out $(TOP_OUT)/flow
+	mkdir -p $(call orfs_results,nassa_dsl)
+	cp $(TOP_NETLIST) $(call orfs_results,nassa_dsl)/1_2_yosys.v
+	cp $(TOP_SDC) $(call orfs_results,nassa_dsl)/1_2_yosys.sdc
+	$(call orfs,nassa_dsl,$(TOP_NETLIST),$(TOP_SDC),do-1_synth do-floorplan)
+	$(call keep_stage,nassa_dsl,2_floorplan.odb,floorplan)
+
+$(TOP_OUT)/place/nassa_dsl.odb: $(TOP_OUT)/floorplan/nassa_dsl.odb $(TOP_OUT)/stamps/place
+	$(call orfs,nassa_dsl,$(TOP_NETLIST),$(TOP_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call keep_stage,nassa_dsl,3_place.odb,place)
+	cp $(call orfs_reports,nassa_dsl)/nassa_detail_place_timing.rpt $(TOP_OUT)/place/timing.rpt
+	head -n 30 $(TOP_OUT)/place/timing.rpt
+
+# ------------------------------------------------------------------------------
+# Check and pictures
+# ------------------------------------------------------------------------------
+
+check-floorplan:
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile --level top
+
+check-tile-floorplan:
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile
+
+# The check must fail on a tile with a moved pin and on one with a broken chain.
+check-floorplan-faults:
+	$(PYTHON) tests/faults/check_floorplan_faults.py $(BUILD_DIR)
+
+pictures: $(IMAGE_DIR)/nassa_tile_placed.png $(IMAGE_DIR)/nassa_dsl_placed.png
+
+$(IMAGE_DIR)/nassa_tile_placed.png: $(TILE_OUT)/dplace/nassa_tile.odb $(FLOW_DIR)/picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/picture.py $(TILE_OUT)/dplace/nassa_tile.def $@ \
+	  $(addprefix --lef ,$(STDCELL_LEFS))
+
+$(IMAGE_DIR)/nassa_dsl_placed.png: $(TOP_OUT)/place/nassa_dsl.odb $(FLOW_DIR)/picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/picture.py $(TOP_OUT)/place/nassa_dsl.def $@ \
+	  $(addprefix --lef ,$(STDCELL_LEFS) $(TILE_OUT)/abstract/nassa_tile.lef)

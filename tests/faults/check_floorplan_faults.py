@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan_faults.py : floorplan check must fail on broken layouts
+# ==============================================================================
+
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CHECK = ROOT / "flow" / "check_floorplan.py"
+
+
+def moved_pin(text):
+    """site_in_data[0] shifted 5 um east."""
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 5000} {match.group(3)}"
+    block = re.search(r"- site_in_data\[0\] .*?;", text, re.S)
+    faulty = re.sub(r"(\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)", shift, block.group(0), count=1)
+    return text.replace(block.group(0), faulty), "pins where the floorplan put them"
+
+
+def broken_chain(text):
+    """One scan input unhooked from its chain."""
+    found = re.search(r"\( (\S+) SI \)", text)
+    return text.replace(found.group(0), "", 1), "4 chains, end to end"
+
+
+def main():
+    build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build"
+    layout = next((build / "nassa_tile" / stage / "nassa_tile.def" for stage in ("dplace", "place")
+                   if (build / "nassa_tile" / stage / "nassa_tile.def").exists()), None)
+    if layout is None:
+        print(f"FAIL  no placed tile DEF under {build}")
+        return 1
+    text = layout.read_text()
+    failures = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for fault in (moved_pin, broken_chain):
+            faulty, item = fault(text)
+            path = Path(scratch) / f"{fault.__name__}.def"
+            path.write_text(faulty)
+            run = subprocess.run([sys.executable, str(CHECK), "--build", str(build), "--level", "tile",
+                                  "--tile-def", str(path)], capture_output=True, text=True)
+            caught = run.returncode != 0 and any(
+                line.startswith("FAIL") and item in line for line in run.stdout.splitlines())
+            print(f"{'PASS' if caught else 'FAIL'}  {fault.__name__:<14} check exit {run.returncode}, "
+                  f"item '{item}' {'failed' if caught else 'not failed'}")
+            failures += not caught
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
