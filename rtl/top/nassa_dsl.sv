@@ -48,7 +48,6 @@ module nassa_dsl #(
 );
 
   localparam int COLUMNS      = NUM_TILES / 2;
-  localparam int LINK_STAGES  = 3;
 
   // ===========================================================================
   // Resets
@@ -59,7 +58,7 @@ module nassa_dsl #(
 
   dsl_reset #(
     .FLUSH_CYCLES (16),
-    .TILE_DELAY   (LINK_STAGES + 1)
+    .TILE_DELAY   (COLUMNS + 2)
   ) u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -287,6 +286,17 @@ module nassa_dsl #(
   // Tile array
   // ===========================================================================
 
+  // Spine chains: the tile reset runs outward one column a cycle, and done
+  // and saturation run back inward. Column c drives bits 2c and 2c+1 and
+  // forwards those of the columns beyond it.
+  logic [COLUMNS:0]                reset_chain;
+  logic [COLUMNS:0][2*COLUMNS-1:0] done_chain;
+  logic [COLUMNS:0][2*COLUMNS-1:0] saturated_chain;
+
+  assign reset_chain[0]           = tile_reset;
+  assign done_chain[COLUMNS]      = '0;
+  assign saturated_chain[COLUMNS] = '0;
+
   // Column c holds tile c in the north row and tile COLUMNS+c in the south
   // row. Their scan chains are joined north to south.
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_col
@@ -302,8 +312,6 @@ module nassa_dsl #(
     logic [3:0] north_scan_in;
     logic [3:0] chain_link;
     logic [3:0] south_scan_out;
-    logic [1:0] column_done;
-    logic [1:0] column_saturated;
 
     assign north_scan_in = scan_in[4*c+3:4*c] & {4{scan_en}};
 
@@ -341,23 +349,29 @@ module nassa_dsl #(
 
     assign scan_out[4*c+3:4*c] = south_scan_out & {4{scan_en}};
 
-    dsl_tile_link u_link (
+    dsl_tile_link #(
+      .COLUMNS (COLUMNS),
+      .INDEX   (c)
+    ) u_link (
       .clk             (clk),
-      .tile_reset      (tile_reset),
+      .reset_in        (reset_chain[c]),
+      .reset_out       (reset_chain[c+1]),
       .north_rst_n     (north_rst_n),
       .south_rst_n     (south_rst_n),
       .north_done      (north_done),
       .north_saturated (north_saturated),
       .south_done      (south_done),
       .south_saturated (south_saturated),
-      .done            (column_done),
-      .saturated       (column_saturated)
+      .far_done        (done_chain[c+1]),
+      .far_saturated   (saturated_chain[c+1]),
+      .done            (done_chain[c]),
+      .saturated       (saturated_chain[c])
     );
 
-    assign tile_done[NORTH]      = column_done[0];
-    assign tile_done[SOUTH]      = column_done[1];
-    assign tile_saturated[NORTH] = column_saturated[0];
-    assign tile_saturated[SOUTH] = column_saturated[1];
+    assign tile_done[NORTH]      = done_chain[0][2*c];
+    assign tile_done[SOUTH]      = done_chain[0][2*c+1];
+    assign tile_saturated[NORTH] = saturated_chain[0][2*c];
+    assign tile_saturated[SOUTH] = saturated_chain[0][2*c+1];
   end
 
   // The top's own chains are stitched after synthesis.
