@@ -3,7 +3,7 @@
 // =============================================================================
 
 module nassa_dsl #(
-  parameter int NUM_TILES = 16
+  parameter int NUM_TILES = 12
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
