@@ -323,3 +323,129 @@ interrupt. The slave accepts an access in the first cycle after the reset is
 released. The compute domain sees the reset through a two-flop synchronizer,
 clears its half of the crossings and keeps running. The minimum length of
 ``fabric_rst_n`` is 4 cycles of ``fabric_clk``.
+
+7. Sizing
+=========
+
+The tile count is set from the placed cell count of the tile (run t02 of
+the run table). The tile places 34,359 cells without taps, against the
+plan's 26,000, and the top's own logic about 8,000 to 10,000. The totals
+for the allowed tile counts are given below.
+
+==========  =====================================  ==================
+NUM_TILES   Placed cells                           From 430,000
+==========  =====================================  ==================
+12          12 x 34,359 + 8,000 = 420,308          -9,700
+14          14 x 34,359 + 8,000 = 489,026          +59,000
+16          16 x 34,359 + 8,000 = 557,744          +128,000
+==========  =====================================  ==================
+
+NUM_TILES is 12, the count nearest the 430,000 cells of the requirements.
+The throughput scales with it to 12 x 1,125 / 108 = 125.0 million sites per
+second. The top placed with 12 tiles holds 10,009 cells of its own, port
+buffers included, so the design places 422,317 cells.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile's core is the synthesized cell area times 1.24 (scan swap, repair,
+hold buffers and taps), divided by the 62% utilization target, at a height
+to width ratio of 1.07. Its width is a multiple of 1.728 um, the least common
+multiple of the placement site and the M5 and M7 pitches, and its height an
+even number of 0.27 um rows, so that every tile pin lands on a track of the
+top and mirrored rows keep their rails. The first placed outline was
+98.496 x 103.68 um.
+
+Stream pins are on the north edge on M5, inputs on the west half and outputs
+on the east half. Clock, reset, scan and status pins are on the south edge
+on M5, with ``clk`` at the centre. The units are placed in a U that follows
+the data: input and unpacker down the west side, operand buffers and both
+lanes along the south, accumulators in the centre, renormalizer and output
+up the east side. The floorplan script sizes a zone for each unit and seeds
+the unit's cells in it before global placement.
+
+8.2 Top
+-------
+
+The top is two rows of NUM_TILES/2 tiles facing a central spine. North tiles
+stand in R0 and south tiles in MX, so each tile's stream edge faces its die
+edge and its control edge faces the spine. The dimensions are given below.
+
+==============================  ================
+Item                            Value
+==============================  ================
+channel between tiles           5.184 um
+spine height                    12.42 um
+port buffer strip               4.05 um
+west control region             31.104 um
+die at 12 tiles (run d02)       661.824 x 231.12 um
+==============================  ================
+
+The control region holds the register file, the crossings, the command
+queue, the sequencer and the credits. The AHB-Lite, command, clock, reset and
+scan pins enter on the west edge. Each stream die pin sits on M5 in line with
+its tile pin, behind a port buffer in the strip. The floorplan script derives
+every coordinate from the tile's LEF and NUM_TILES.
+
+9. Clocks
+=========
+
+Inside the tile the clock tree is built by the tree builder from the south
+edge's ``clk`` pin. At the top, ``clk`` enters on the west edge at the spine
+and runs along it. For six columns a trunk with delay-matched taps feeds the
+columns, and each tap drives the facing north and south tile pins directly
+and the column's spine registers through a delay matched to the tile's
+insertion, so that tile registers and top registers share one mean arrival
+at every corner. ``fabric_clk`` stays in the control region. The spine
+registers of the reset and done paths are chained from column to column, so
+that no register-to-register path spans more than one column pitch.
+
+10. Power
+=========
+
+The tile has M1 and M2 rails and M5 and M6 straps at a 4.32 um pitch, and its
+supply pins are the M6 straps. The top carries power on M7, M8 and M9 and
+drops onto the tiles' M6 pins. The static drop budget is 3% per rail, shared
+as 0.5% inside the tile and 2.5% from the top's feed points to the tile pins.
+The feed points model the chip's bumps at a 50 um pitch per rail, each as
+the points of the M9 straps under its 16 um pad.
+
+11. Budgets
+===========
+
+At 889 ps less 27 ps of setup uncertainty, 862 ps remain for a
+register-to-register path with 5% OCV at SS. The tile's port budgets add the
+top's port buffer and stub, about 60 ps, to the top's budgets. The ports
+between the tile and the spine are registered on both sides and split the
+period evenly. The budgets of the tile's ports are listed below.
+
+=====================================  ===========  ===========
+Tile ports                             Input max    Output max
+=====================================  ===========  ===========
+``site_in_*``, ``site_out_ready``      505 ps
+``site_in_ready``, ``site_out_*``                   460 ps
+``rst_n``                              444 ps
+``tile_done``, ``tile_saturated``                   444 ps
+every port in mode shift               3.0 ns       3.0 ns
+=====================================  ===========  ===========
+
+At most 32% of the cells of each tile and of the whole design are SLVT.
+
+12. Verification and Sign-off
+=============================
+
+The reference model (``model/nassa_model.py``) gives every expected result,
+and its vectors are written by ``model/gen_vectors.py``. The tile and top
+testbenches are self-checking. Their sustained workloads print the figures
+that the sign-off goals read: ``site_interval_cycles``, ``latency_cycles``
+and ``latency_spread_cycles`` at the tile, and ``sites_per_us`` and
+``site_interval_cycles`` at the top. The sign-off command judges function,
+logic, timing, layout and the decks at each level. The project's own scripts
+measure the rest: the floorplan and scan targets, stage balance, and, once
+the layouts are routed, utilization, SLVT share, channel width, clock skew
+and insertion at the tile pins, flat timing across the hierarchy, latency on
+the final netlist, a scan shift simulation and a four-state reset
+simulation.

@@ -1,0 +1,82 @@
+..
+   ===========================================================================
+   README.rst : table of implementation runs
+   ===========================================================================
+
+=====================
+Nassa-DSL Run Table
+=====================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, with the record that
+gives its cause and fix. Slacks are setup at the slow corner (SS, 0.63 V,
+100 C, 5% derates, 27 ps uncertainty) with ideal clocks unless the stage
+is after the clock tree. Hold is at the fast corner. Overflow is the global
+router's count of overfull gcell edges. A dash means the stage does not
+give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - t01
+     - tile
+     - before 07a58cd
+     - placement
+     - -222.9
+     - -6,631
+     - -
+     - -
+     - -
+     - 59.7 % of 9,751 um2
+     - `t01_tile_place.rst`_
+   * - t02
+     - tile
+     - 8b264b9
+     - placement
+     - +14.2
+     - 0
+     - -
+     - -
+     - -
+     - 60.3 % of 9,648 um2
+     - `t02_tile_place.rst`_
+   * - t03
+     - tile
+     - 8b264b9
+     - global route (trial)
+     - -34.5
+     - -514
+     - -
+     - 79
+     - -
+     - 60.3 % of 9,648 um2
+     - `t03_tile_groute.rst`_
+   * - d01
+     - top
+     - 85fe93a
+     - placement
+     - -123.3
+     - -547
+     - -
+     - -
+     - -
+     - 858.8 x 230.0 um die
+     - `d01_top_place.rst`_
+
+.. _t01_tile_place.rst: t01_tile_place.rst
+.. _t02_tile_place.rst: t02_tile_place.rst
+.. _t03_tile_groute.rst: t03_tile_groute.rst
+.. _d01_top_place.rst: d01_top_place.rst
