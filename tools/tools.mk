@@ -82,3 +82,17 @@ tools-present:
 	done; \
 	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "ci: no ASAP7 platform under $(FLOW_HOME)" >&2; missing=1; }; \
 	exit $$missing
+
+# ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+# Cell models without delays for netlists, from the slow-corner Liberty; the
+# clock gate's model comes from the kit's RVT sequential cells.
+ASAP7_CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ICG_MODEL = $(ASAP7_CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call cell_models_cmd,OUT,VTS)
+cell_models_cmd = $(SYNTH) models $(addprefix --lib ,$(filter-out %FAKE.lib,$(call asap7_ss_libs,$(2)))) -o $(1)
+
+# $(call sim4_cmd,TOP,FILES,MODELS,PLUSARGS): run in four states, print the log
+sim4_cmd = $(SIM) sim $(2) $(addprefix -v ,$(3) $(ICG_MODEL)) --top $(1) $(4)
