@@ -142,6 +142,56 @@ $(TILE_EQUIV_DIR)/passed: $(TILE_EQUIV_DIR)/inputs.sha256
 	@touch $@
 
 # ------------------------------------------------------------------------------
+# Stage balance of the tile's datapath
+# ------------------------------------------------------------------------------
+# Every arithmetic stage but the accumulator loop must use at least 60% of the
+# period at the slow corner. The same report with a floor of 99% must fail.
+STAGE_REPORT := $(BUILD)/nassa_tile/stage_balance.txt
+
+.PHONY: stage-balance stage-balance-fault
+stage-balance: $(TILE_PLACED_ODB) $(TILE_SDC)
+	$(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) --report $(STAGE_REPORT)
+
+stage-balance-fault: $(TILE_PLACED_ODB) $(TILE_SDC)
+	@if $(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) \
+	    --report $(STAGE_REPORT).fault --floor 0.99 > /dev/null 2>&1; then \
+	  echo "stage-balance-fault: a 99% floor passed"; exit 1; fi
+	@echo "stage-balance-fault: a 99% floor fails, as it must"
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+# No control output of the top may be unknown once both resets have acted, on
+# the RTL and on the synthesized netlists. A run without the compute reset
+# must fail the same check.
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_TB  := tests/reset_x/reset_x_tb.sv
+
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault
+reset-x: reset-x-rtl reset-x-netlist reset-x-fault
+
+$(RESET_X_DIR)/cells.v: tools/tools.mk
+	@mkdir -p $(@D)
+	$(call cell_models_cmd,$@,$(TILE_VTS)) > $(RESET_X_DIR)/models.log 2>&1
+
+reset-x-rtl:
+	@mkdir -p $(RESET_X_DIR)
+	$(call sim4_cmd,reset_x_tb,$(TOP_RTL) $(RESET_X_TB),,) > $(RESET_X_DIR)/rtl.log 2>&1 || true
+	@grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/rtl.log || { tail -5 $(RESET_X_DIR)/rtl.log; exit 1; }
+	@grep "RESET X CHECK" $(RESET_X_DIR)/rtl.log
+
+reset-x-netlist: $(RESET_X_DIR)/cells.v $(TOP_NETLIST) $(TILE_NETLIST)
+	$(call sim4_cmd,reset_x_tb,$(TOP_NETLIST) $(TILE_NETLIST) $(RESET_X_TB),$(RESET_X_DIR)/cells.v,) > $(RESET_X_DIR)/netlist.log 2>&1 || true
+	@grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/netlist.log || { tail -5 $(RESET_X_DIR)/netlist.log; exit 1; }
+	@grep "RESET X CHECK" $(RESET_X_DIR)/netlist.log
+
+reset-x-fault:
+	@mkdir -p $(RESET_X_DIR)
+	$(call sim4_cmd,reset_x_tb,$(TOP_RTL) $(RESET_X_TB),,+skip_compute_reset) > $(RESET_X_DIR)/fault.log 2>&1 || true
+	@grep -q "RESET X CHECK FAIL" $(RESET_X_DIR)/fault.log || { echo "reset-x-fault: the check passed without the compute reset"; exit 1; }
+	@echo "reset-x-fault: the check fails without the compute reset, as it must"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 FRONT_CHECKS ?= lock,design,bench,mutants
@@ -174,20 +224,22 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Three lanes run side by side, each in its own make so that no job server
-# reaches the layout flow. A failed synthesis or placement stops its lane, and
-# every step that did not pass counts as failed.
+# Both syntheses run first, then three lanes side by side, each in its own
+# make so that no job server reaches the layout flow. A failed synthesis or
+# placement stops its lane, and every step that did not pass counts as failed.
 CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
+CI_LANE_0 := synth-tile synth-top
 CI_LANE_1 := front-top
-CI_LANE_2 := front-tile synth-top early-top
-CI_LANE_3 := synth-tile place-tile check-tile-floorplan equiv-tile early-tile
-CI_STEPS  := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_LANE_2 := front-tile early-top reset-x
+CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault early-tile
+CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory ci-lane-0; \
 	$(MAKE) --no-print-directory ci-lane-1 & \
 	$(MAKE) --no-print-directory ci-lane-2 & \
 	$(MAKE) --no-print-directory ci-lane-3 & \
@@ -220,7 +272,7 @@ ci-lane-%:
 # Everything from committed files
 # ------------------------------------------------------------------------------
 .PHONY: all
-all: synth-tile synth-top place-tile equiv-tile early front
+all: synth-tile synth-top place-tile equiv-tile stage-balance early front reset-x
 
 # ------------------------------------------------------------------------------
 # Help
@@ -229,7 +281,9 @@ all: synth-tile synth-top place-tile equiv-tile early front
 help:
 	@echo "all                    every result below, from committed files"
 	@echo "synth-tile synth-top   synthesis of each level"
-	@echo "equiv-tile           tile's placed netlist against its RTL"
+	@echo "equiv-tile             tile's placed netlist against its RTL"
+	@echo "reset-x                four-state reset check, RTL and netlists"
+	@echo "stage-balance          worst path of each datapath stage of the tile"
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
