@@ -159,6 +159,23 @@ stage-balance-fault: $(TILE_PLACED_ODB) $(TILE_SDC)
 	@echo "stage-balance-fault: a 99% floor fails, as it must"
 
 # ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+# At most 32% of the cells of the tile and of the whole design are SLVT. The
+# design's share is counted when the top is placed. A 5% limit must fail.
+TILE_PLACED_DEF := $(BUILD)/nassa_tile/place/nassa_tile.def
+TOP_PLACED_DEF  := $(BUILD)/nassa_dsl/place/nassa_dsl.def
+
+.PHONY: vt-share vt-share-fault
+vt-share: $(TILE_PLACED_DEF)
+	$(PYTHON) flow/check_vt.py --tile-def $(TILE_PLACED_DEF) $(if $(wildcard $(TOP_PLACED_DEF)),--top-def $(TOP_PLACED_DEF))
+
+vt-share-fault: $(TILE_PLACED_DEF)
+	@if $(PYTHON) flow/check_vt.py --tile-def $(TILE_PLACED_DEF) --limit 0.05 > /dev/null; then \
+	  echo "vt-share-fault: a 5% limit passed"; exit 1; fi
+	@echo "vt-share-fault: a 5% limit fails, as it must"
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # No control output of the top may be unknown once both resets have acted, on
@@ -232,7 +249,7 @@ CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top
 CI_LANE_1 := front-top
 CI_LANE_2 := front-tile early-top reset-x
-CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault early-tile
+CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci
@@ -272,7 +289,7 @@ ci-lane-%:
 # Everything from committed files
 # ------------------------------------------------------------------------------
 .PHONY: all
-all: synth-tile synth-top place-tile equiv-tile stage-balance early front reset-x
+all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share early front reset-x
 
 # ------------------------------------------------------------------------------
 # Help
@@ -284,6 +301,7 @@ help:
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "stage-balance          worst path of each datapath stage of the tile"
+	@echo "vt-share               SLVT share of the tile and of the design"
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
