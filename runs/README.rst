@@ -76,7 +76,20 @@ give the figure.
      - 858.8 x 230.0 um die
      - `d01_top_place.rst`_
 
+   * - d02
+     - top
+     - 97365ce
+     - placement
+     - +29.5
+     - 0
+     - -
+     - -
+     - -
+     - 661.8 x 231.1 um die
+     - `d02_top_place.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
 .. _d01_top_place.rst: d01_top_place.rst
+.. _d02_top_place.rst: d02_top_place.rst
