@@ -176,6 +176,48 @@ vt-share-fault: $(TILE_PLACED_DEF)
 	@echo "vt-share-fault: a 5% limit fails, as it must"
 
 # ------------------------------------------------------------------------------
+# Cell models for netlist simulation
+# ------------------------------------------------------------------------------
+# Logic cells from the slow-corner Liberty; taps, fillers and decaps hold no
+# logic and get empty modules.
+CELL_MODELS := $(BUILD)/models/cells.v $(BUILD)/models/physical.v
+
+$(BUILD)/models/cells.v: tools/tools.mk
+	@mkdir -p $(@D)
+	$(call cell_models_cmd,$@,$(TILE_VTS)) > $(BUILD)/models/cells.log 2>&1
+
+$(BUILD)/models/physical.v:
+	@mkdir -p $(@D)
+	@for vt in L R SL; do \
+	  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10; do \
+	    printf 'module %s_ASAP7_75t_%s;\nendmodule\n' $$cell $$vt; \
+	  done; \
+	done > $@
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the placed tile
+# ------------------------------------------------------------------------------
+# A pattern is shifted through the four chains of the stitched netlist. A copy
+# with one scan input tied low must fail.
+SCAN_DIR      := $(BUILD)/nassa_tile/scan
+SCAN_TB       := tests/scan/scan_shift_tb.sv
+TILE_SCAN_NET := $(BUILD)/nassa_tile/place/nassa_tile.v
+
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(CELL_MODELS) $(TILE_PLACED_ODB)
+	@mkdir -p $(SCAN_DIR)
+	$(call sim4_cmd,scan_shift_tb,$(TILE_SCAN_NET) $(SCAN_TB),$(CELL_MODELS),) > $(SCAN_DIR)/shift.log 2>&1 || true
+	@grep "^chain" $(SCAN_DIR)/shift.log || true
+	@grep -q "SCAN SHIFT PASS" $(SCAN_DIR)/shift.log || { tail -5 $(SCAN_DIR)/shift.log; exit 1; }
+
+scan-shift-fault: $(CELL_MODELS) $(TILE_PLACED_ODB)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/scan/break_chain.py $(TILE_SCAN_NET) $(SCAN_DIR)/broken.v
+	$(call sim4_cmd,scan_shift_tb,$(SCAN_DIR)/broken.v $(SCAN_TB),$(CELL_MODELS),) > $(SCAN_DIR)/broken.log 2>&1 || true
+	@grep -q "SCAN SHIFT FAIL" $(SCAN_DIR)/broken.log || { echo "scan-shift-fault: a broken chain passed"; exit 1; }
+	@echo "scan-shift-fault: a broken chain fails, as it must"
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # No control output of the top may be unknown once both resets have acted, on
@@ -187,9 +229,6 @@ RESET_X_TB  := tests/reset_x/reset_x_tb.sv
 .PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault
 reset-x: reset-x-rtl reset-x-netlist reset-x-fault
 
-$(RESET_X_DIR)/cells.v: tools/tools.mk
-	@mkdir -p $(@D)
-	$(call cell_models_cmd,$@,$(TILE_VTS)) > $(RESET_X_DIR)/models.log 2>&1
 
 reset-x-rtl:
 	@mkdir -p $(RESET_X_DIR)
@@ -197,8 +236,8 @@ reset-x-rtl:
 	@grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/rtl.log || { tail -5 $(RESET_X_DIR)/rtl.log; exit 1; }
 	@grep "RESET X CHECK" $(RESET_X_DIR)/rtl.log
 
-reset-x-netlist: $(RESET_X_DIR)/cells.v $(TOP_NETLIST) $(TILE_NETLIST)
-	$(call sim4_cmd,reset_x_tb,$(TOP_NETLIST) $(TILE_NETLIST) $(RESET_X_TB),$(RESET_X_DIR)/cells.v,) > $(RESET_X_DIR)/netlist.log 2>&1 || true
+reset-x-netlist: $(CELL_MODELS) $(TOP_NETLIST) $(TILE_NETLIST)
+	$(call sim4_cmd,reset_x_tb,$(TOP_NETLIST) $(TILE_NETLIST) $(RESET_X_TB),$(CELL_MODELS),) > $(RESET_X_DIR)/netlist.log 2>&1 || true
 	@grep -q "RESET X CHECK PASS" $(RESET_X_DIR)/netlist.log || { tail -5 $(RESET_X_DIR)/netlist.log; exit 1; }
 	@grep "RESET X CHECK" $(RESET_X_DIR)/netlist.log
 
@@ -249,7 +288,7 @@ CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top
 CI_LANE_1 := front-top
 CI_LANE_2 := front-tile early-top reset-x
-CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault early-tile
+CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci
@@ -289,7 +328,7 @@ ci-lane-%:
 # Everything from committed files
 # ------------------------------------------------------------------------------
 .PHONY: all
-all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share early front reset-x
+all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share scan-shift early front reset-x
 
 # ------------------------------------------------------------------------------
 # Help
@@ -302,6 +341,7 @@ help:
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "stage-balance          worst path of each datapath stage of the tile"
 	@echo "vt-share               SLVT share of the tile and of the design"
+	@echo "scan-shift             shift through every scan chain of the tile"
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
