@@ -83,7 +83,7 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - Every chain's input and output are ANDed with ``scan_en`` at both
        levels.
      - sign-off sdc and constrained checks in both modes (early run in
-       CI), scan shift simulation (*open*)
+       CI), ``make scan-shift`` on the stitched tile
    * - R9
      - An H-tree to N/2 columns cannot balance 6 or 7 columns.
      - minor
@@ -94,8 +94,8 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
        reset edge.
      - minor
      - The clock-gate wrapper ORs the local reset into its enable.
-     - four-state reset simulation (*open*), gate-level runs from random
-       starts (sign-off gatesim, *open*)
+     - ``make reset-x`` (RTL and synthesized netlists), gate-level runs
+       from random starts (sign-off gatesim, *open*)
    * - R11
      - A 77 um column pitch puts tile pins off the top's M5 tracks.
      - minor
