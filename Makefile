@@ -218,6 +218,40 @@ scan-shift-fault: $(CELL_MODELS) $(TILE_PLACED_ODB)
 	@echo "scan-shift-fault: a broken chain fails, as it must"
 
 # ------------------------------------------------------------------------------
+# Tile latency on the netlist
+# ------------------------------------------------------------------------------
+# The tile bench's workload runs on the latest tile netlist (routed when it
+# exists, else placed) and must give a latency of at most 140 cycles with no
+# spread. The same run judged against 100 cycles must fail.
+LATENCY_DIR     := $(BUILD)/nassa_tile/latency
+LATENCY_NETLIST  = $(firstword $(wildcard $(BUILD)/nassa_tile/final/nassa_tile.v) $(TILE_SCAN_NET))
+LATENCY_MAX     ?= 140
+
+define latency_judge
+	@lat=$$(awk '/^FIGURE latency_cycles/ {print $$3}' $(1)); \
+	spread=$$(awk '/^FIGURE latency_spread_cycles/ {print $$3}' $(1)); \
+	if ! grep -q "^BENCH PASS" $(1) || [ -z "$$lat" ] || [ -z "$$spread" ]; then \
+	  echo "latency: the workload did not pass on $(LATENCY_NETLIST)"; exit 1; fi; \
+	echo "latency on $(LATENCY_NETLIST): $$lat cycles, spread $$spread, limit $(2)"; \
+	[ "$$lat" -le $(2) ] && [ "$$spread" -eq 0 ]
+endef
+
+.PHONY: latency-netlist latency-netlist-fault
+latency-netlist: $(CELL_MODELS) $(TILE_PLACED_ODB)
+	@mkdir -p $(LATENCY_DIR)
+	$(call sim4_cmd,tile_tb,$(LATENCY_NETLIST) tb/tile_tb.sv,$(CELL_MODELS),+test=workload +period_ns=0.889) > $(LATENCY_DIR)/workload.log 2>&1 || true
+	$(call latency_judge,$(LATENCY_DIR)/workload.log,$(LATENCY_MAX))
+
+latency-netlist-fault: latency-netlist
+	@if $(MAKE) --no-print-directory latency-judge-only LATENCY_MAX=100 > /dev/null 2>&1; then \
+	  echo "latency-netlist-fault: a 100-cycle limit passed"; exit 1; fi
+	@echo "latency-netlist-fault: a 100-cycle limit fails, as it must"
+
+.PHONY: latency-judge-only
+latency-judge-only:
+	$(call latency_judge,$(LATENCY_DIR)/workload.log,$(LATENCY_MAX))
+
+# ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
 # No control output of the top may be unknown once both resets have acted, on
@@ -288,7 +322,7 @@ CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top
 CI_LANE_1 := front-top
 CI_LANE_2 := front-tile early-top reset-x
-CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault early-tile
+CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci
@@ -328,7 +362,7 @@ ci-lane-%:
 # Everything from committed files
 # ------------------------------------------------------------------------------
 .PHONY: all
-all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share scan-shift early front reset-x
+all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share scan-shift latency-netlist early front reset-x
 
 # ------------------------------------------------------------------------------
 # Help
@@ -342,6 +376,7 @@ help:
 	@echo "stage-balance          worst path of each datapath stage of the tile"
 	@echo "vt-share               SLVT share of the tile and of the design"
 	@echo "scan-shift             shift through every scan chain of the tile"
+	@echo "latency-netlist        tile latency on its latest netlist"
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
