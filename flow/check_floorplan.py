@@ -19,7 +19,7 @@ TILE_CHAINS = 4
 CHANNEL_LIMIT = 10.0
 CHAIN_SPREAD = 0.01          # longest over shortest chain, less one
 PIN_TOLERANCE = 0.001        # um
-PASSING_CELLS = re.compile(r"^(BUF|HB|INV)")
+PASSING_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 TILE_NORTH = ["site_in_", "site_out_"]
 TOP_WEST = ["clk", "rst_n", "fabric_clk", "fabric_rst_n", "ahb_", "irq", "cmd_", "scan_"]
@@ -120,7 +120,8 @@ def read_def(path):
     nets = {}
     for block in re.split(r"\n\s*- ", section("NETS"))[1:]:
         name = unescape(block.split()[0])
-        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
+        terms = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", block)[0]
+        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", terms)]
     return {"die": die, "components": components, "pins": pins, "nets": nets, "scale": scale}
 
 
@@ -285,7 +286,7 @@ def check_tile(check, build, def_path):
                abs(die_width / LATTICE - round(die_width / LATTICE)) < 1e-6, f"{die_width:.3f} um")
     target_area = plan["synth_area_um2"] * TILE_GROWTH / TILE_UTILIZATION
     check.item("core sized for 62% target", abs(core_area - target_area) / target_area < 0.05,
-               f"core {core_area:.0f} um2, synthesized {plan['synth_area_um2']:.0f} um2 x 1.2 / 0.62 = {target_area:.0f}")
+               f"core {core_area:.0f} um2, synthesized {plan['synth_area_um2']:.0f} um2 x {TILE_GROWTH} / {TILE_UTILIZATION} = {target_area:.0f}")
     cell_area = 0.0
     unplaced = []
     for name, comp in comps.items():

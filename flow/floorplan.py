@@ -29,7 +29,7 @@ DBU = 1000
 # ------------------------------------------------------------------------------
 
 TILE_UTILIZATION = 0.62
-TILE_GROWTH = 1.20                 # scan swap, repair and taps over the netlist
+TILE_GROWTH = 1.24                 # scan swap, repair, hold buffers and taps over the netlist
 TILE_ASPECT = 1.07                 # height over width
 TILE_MARGIN_X = LATTICE            # die edge to core
 TILE_MARGIN_Y = 4 * ROW
@@ -50,6 +50,7 @@ UNITS = {
     "renormalizer": ["u_renormalizer*"],
     "output":       ["u_output*"],
 }
+UNZONED = {"sequencer": ["u_sequencer*"]}
 ZONE_SLACK = 1.0                   # zone area over the members' share of the core
 
 # ------------------------------------------------------------------------------
@@ -100,6 +101,28 @@ def read_lef_sizes(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_outputs(paths):
+    """Output pins of each cell, and whether it is clocked."""
+    outputs = {}
+    clocked = set()
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs[macro] = set()
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                if pin == "CLK":
+                    clocked.add(macro)
+            elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+    return outputs, clocked
 
 
 def read_lef_macro(path, name):
@@ -198,6 +221,52 @@ def cell_area(modules, top, sizes, stop=()):
     return {inst: leaf(cell) for cell, inst, _ in modules[top]["instances"]}
 
 
+def unit_of(name, units):
+    for unit, patterns in units.items():
+        if any(fnmatch.fnmatchcase(name, p) for p in patterns):
+            return unit
+    return None
+
+
+def claim_cells(instances, outputs, clocked, units):
+    """Unit of each instance, unnamed logic by the fan-in cones of named registers."""
+    # Cones are walked back one logic level at a time for all units at once,
+    # and stop at clocked cells and ports. A cell goes to the unit that reaches
+    # it in the fewest levels, and among those to the one with most claims.
+    driver = {}
+    for index, (cell, _, pins) in enumerate(instances):
+        for pin in outputs.get(cell, ()):
+            if pins.get(pin):
+                driver[pins[pin]] = index
+
+    owner = {}
+    front = []
+    for index, (cell, name, _) in enumerate(instances):
+        unit = unit_of(name, units)
+        if unit is not None:
+            owner[index] = unit
+            if cell in clocked:
+                front.append(index)
+
+    while front:
+        claims = {}
+        for index in front:
+            cell, _, pins = instances[index]
+            for pin, net in pins.items():
+                if pin in outputs.get(cell, ()) or pin == "CLK":
+                    continue
+                source = driver.get(net)
+                if source is None or source in owner or instances[source][0] in clocked:
+                    continue
+                votes = claims.setdefault(source, {})
+                votes[owner[index]] = votes.get(owner[index], 0) + 1
+        order = list(units)
+        for index, votes in claims.items():
+            owner[index] = max(votes, key=lambda unit: (votes[unit], -order.index(unit)))
+        front = list(claims)
+    return owner
+
+
 def port_order(name):
     base, _, rest = name.partition("[")
     return (base, int(rest.rstrip("]")) if rest else -1)
@@ -270,7 +339,9 @@ def tile_zones(core, shares):
     cut = split("renormalizer", "output", band_top, y1, "y")
     zones["renormalizer"] = (east_edge, band_top, x1, cut)
     zones["output"] = (east_edge, cut, x1, y1)
-    cut = split("operands", "lanes", x0, x1, "x")
+    # The lanes' product registers feed the accumulators, so the lanes start
+    # under the middle of the accumulators' zone whatever their share.
+    cut = min(split("operands", "lanes", x0, x1, "x"), snap((west_edge + east_edge) / 2, SITE))
     zones["operands"] = (x0, y0, cut, band_top)
     zones["lanes"] = (cut, y0, x1, band_top)
     zones["accumulators"] = (west_edge, band_top, east_edge, y1)
@@ -313,10 +384,17 @@ def plan_tile(args):
         sys.exit(f"floorplan: ports without a side: {' '.join(missing)}")
 
     # unit zones
-    unit_area = {}
-    for unit, patterns in UNITS.items():
-        unit_area[unit] = sum(a for inst, a in areas.items()
-                              if any(fnmatch.fnmatchcase(inst, p) for p in patterns))
+    # Only registers carry unit names in the flat netlist, so the logic between
+    # them is given to units by connectivity before the zones are sized.
+    outputs, clocked = read_lef_outputs(args.lef)
+    instances = modules[top]["instances"]
+    owner = claim_cells(instances, outputs, clocked, {**UNITS, **UNZONED})
+    unit_area = {unit: 0.0 for unit in UNITS}
+    unit_cells = {unit: 0 for unit in UNITS}
+    for index, unit in owner.items():
+        if unit in UNITS:
+            unit_area[unit] += areas[instances[index][1]]
+            unit_cells[unit] += 1
     member_area = sum(unit_area.values())
     shares = {u: a / member_area for u, a in unit_area.items()} if member_area else {}
     zones = tile_zones(core, shares)
@@ -350,6 +428,7 @@ def plan_tile(args):
                   "south": TILE_SOUTH_WEST + TILE_SOUTH_EAST + TILE_SOUTH_CENTER},
         "zones": zones,
         "unit_area_um2": {u: round(a, 3) for u, a in unit_area.items()},
+        "unit_cells": unit_cells,
     }
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
     print(f"floorplan: {top} cells {um(synth_area)} um2, core {um(core_width)} x {um(core_height)}"

@@ -10,6 +10,7 @@ BUILD_DIR    ?= build
 TILE_NETLIST ?= $(BUILD_DIR)/nassa_tile/synth/nassa_tile.v
 TILE_SDC     ?= constraints/nassa_tile.sdc
 TILE_VIEWS_SDC ?= $(dir $(TILE_NETLIST))nassa_tile_views.sdc
+TILE_SHIFT_SDC ?= $(dir $(TILE_NETLIST))nassa_tile_shift.sdc
 TOP_NETLIST  ?= $(BUILD_DIR)/nassa_dsl/synth/nassa_dsl.v
 TOP_SDC      ?= constraints/nassa_dsl.sdc
 TILE_OUT     := $(BUILD_DIR)/nassa_tile
@@ -27,7 +28,9 @@ TOP_VTS      ?= LVT RVT
 flow_vts      = $(if $(filter nassa_tile,$(1)),$(TILE_VTS),$(TOP_VTS))
 
 # $(call orfs,DESIGN,NETLIST,SDC,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stage targets share one results folder and call make again
+# for each step, so every call runs serially whatever -j the outer make has.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_DIR)/$(1)/config.mk) \
   WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) \
   NASSA_OUT=$(abspath $(BUILD_DIR)/$(1)) NASSA_TILE=$(abspath $(TILE_OUT)/abstract) \
@@ -37,6 +40,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 orfs_results = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
 orfs_reports = $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base
+orfs_logs    = $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(1)/base
 
 # $(call keep_stage,DESIGN,ORFS_ODB,STAGE): database and DEF of a stage
 keep_stage = mkdir -p $(BUILD_DIR)/$(1)/$(3) && \
@@ -50,7 +54,8 @@ keep_stage = mkdir -p $(BUILD_DIR)/$(1)/$(3) && \
 flow_stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: floorplan-tile place-tile dplace-tile abstract-tile floorplan-top place-top \
+.PHONY: floorplan-tile place-tile dplace-tile cts-tile grt-tile route-tile final-tile \
+  views-tile abstract-tile floorplan-top place-top \
   check-floorplan check-tile-floorplan check-floorplan-faults pictures
 
 FLOW_ALWAYS:
@@ -63,6 +68,13 @@ TILE_FLOORPLAN_IN := $(TILE_NETLIST) $(TILE_SDC) $(FLOW_DIR)/floorplan.py \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_tile.tcl \
   $(FLOW_DIR)/nassa_tile/config.mk
 TILE_PLACE_IN := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/unit_seed.tcl $(FLOW_DIR)/keep_seed.tcl $(FLOW_DIR)/report_timing.tcl
+TILE_CTS_IN   := $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/nassa_tile/config.mk
+TILE_GRT_IN   := $(TILE_SHIFT_SDC) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_check.tcl \
+  $(FLOW_DIR)/nassa_tile/config.mk
+TILE_ROUTE_IN := $(FLOW_DIR)/nassa_tile/config.mk
+TILE_FINAL_IN := $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/nassa_tile/config.mk
+TILE_VIEWS_IN := $(TILE_VIEWS_SDC)
+TILE_FINAL    := $(TILE_OUT)/final
 
 $(TILE_OUT)/stamps/floorplan: FLOW_ALWAYS $(TILE_NETLIST) $(TILE_SDC)
 	@$(call flow_stamp,$@,$(TILE_FLOORPLAN_IN))
@@ -70,9 +82,29 @@ $(TILE_OUT)/stamps/floorplan: FLOW_ALWAYS $(TILE_NETLIST) $(TILE_SDC)
 $(TILE_OUT)/stamps/place: FLOW_ALWAYS
 	@$(call flow_stamp,$@,$(TILE_PLACE_IN))
 
+$(TILE_OUT)/stamps/cts: FLOW_ALWAYS
+	@$(call flow_stamp,$@,$(TILE_CTS_IN))
+
+$(TILE_OUT)/stamps/grt: FLOW_ALWAYS $(TILE_SHIFT_SDC)
+	@$(call flow_stamp,$@,$(TILE_GRT_IN))
+
+$(TILE_OUT)/stamps/route: FLOW_ALWAYS
+	@$(call flow_stamp,$@,$(TILE_ROUTE_IN))
+
+$(TILE_OUT)/stamps/final: FLOW_ALWAYS
+	@$(call flow_stamp,$@,$(TILE_FINAL_IN))
+
+$(TILE_OUT)/stamps/views: FLOW_ALWAYS $(TILE_VIEWS_SDC)
+	@$(call flow_stamp,$@,$(TILE_VIEWS_IN))
+
 floorplan-tile: $(TILE_OUT)/floorplan/nassa_tile.odb
 place-tile: $(TILE_OUT)/place/nassa_tile.odb
 dplace-tile: $(TILE_OUT)/dplace/nassa_tile.odb
+cts-tile: $(TILE_OUT)/cts/nassa_tile.odb
+grt-tile: $(TILE_OUT)/grt/nassa_tile.odb
+route-tile: $(TILE_OUT)/route/nassa_tile.odb
+final-tile: $(TILE_FINAL)/nassa_tile.gds
+views-tile: $(TILE_FINAL)/nassa_tile.lef
 abstract-tile: $(TILE_OUT)/abstract/nassa_tile.lef
 
 $(TILE_OUT)/floorplan/nassa_tile.odb: $(TILE_OUT)/stamps/floorplan
@@ -82,7 +114,8 @@ $(TILE_OUT)/floorplan/nassa_tile.odb: $(TILE_OUT)/stamps/floorplan
 	mkdir -p $(call orfs_results,nassa_tile)
 	cp $(TILE_NETLIST) $(call orfs_results,nassa_tile)/1_2_yosys.v
 	cp $(TILE_SDC) $(call orfs_results,nassa_tile)/1_2_yosys.sdc
-	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-1_synth do-floorplan)
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-1_synth)
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-floorplan)
 	$(call keep_stage,nassa_tile,2_floorplan.odb,floorplan)
 
 $(TILE_OUT)/place/nassa_tile.odb: $(TILE_OUT)/floorplan/nassa_tile.odb $(TILE_OUT)/stamps/place
@@ -97,6 +130,51 @@ $(TILE_OUT)/dplace/nassa_tile.odb: $(TILE_OUT)/place/nassa_tile.odb
 	$(call keep_stage,nassa_tile,3_place.odb,dplace)
 	cp $(call orfs_reports,nassa_tile)/nassa_detail_place_timing.rpt $(TILE_OUT)/dplace/timing.rpt
 	head -n 40 $(TILE_OUT)/dplace/timing.rpt
+
+$(TILE_OUT)/cts/nassa_tile.odb: $(TILE_OUT)/dplace/nassa_tile.odb $(TILE_OUT)/stamps/cts
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-4_1_cts do-4_cts)
+	$(call keep_stage,nassa_tile,4_cts.odb,cts)
+	cp $(call orfs_results,nassa_tile)/4_cts.sdc $(TILE_OUT)/cts/nassa_tile.sdc
+	cp $(call orfs_reports,nassa_tile)/nassa_cts_timing.rpt $(TILE_OUT)/cts/timing.rpt
+	head -n 20 $(TILE_OUT)/cts/timing.rpt
+
+$(TILE_OUT)/grt/nassa_tile.odb: $(TILE_OUT)/cts/nassa_tile.odb $(TILE_OUT)/stamps/grt
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-5_1_grt)
+	$(call keep_stage,nassa_tile,5_1_grt.odb,grt)
+	cp $(call orfs_results,nassa_tile)/5_1_grt.sdc $(TILE_OUT)/grt/nassa_tile.sdc
+	cp $(call orfs_reports,nassa_tile)/nassa_global_route_timing.rpt $(TILE_OUT)/grt/timing.rpt
+	grep -h "^Total \|GRT-9011" $(call orfs_logs,nassa_tile)/5_1_grt.log | tail -n 2
+	head -n 20 $(TILE_OUT)/grt/timing.rpt
+
+$(TILE_OUT)/route/nassa_tile.odb: $(TILE_OUT)/grt/nassa_tile.odb $(TILE_OUT)/stamps/route
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call keep_stage,nassa_tile,5_route.odb,route)
+	cp $(call orfs_results,nassa_tile)/5_route.sdc $(TILE_OUT)/route/nassa_tile.sdc
+	tail -n 3 $(call orfs_reports,nassa_tile)/5_route_drc.rpt 2>/dev/null || true
+
+# The final copy is what sign-off reads: database, DEF, GDS and netlist.
+$(TILE_FINAL)/nassa_tile.gds: $(TILE_OUT)/route/nassa_tile.odb $(TILE_OUT)/stamps/final
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-gds)
+	mkdir -p $(TILE_FINAL)
+	cp $(call orfs_results,nassa_tile)/6_final.odb $(TILE_FINAL)/nassa_tile.odb
+	cp $(call orfs_results,nassa_tile)/6_final.def $(TILE_FINAL)/nassa_tile.def
+	cp $(call orfs_results,nassa_tile)/6_final.v $(TILE_FINAL)/nassa_tile.v
+	cp $(call orfs_results,nassa_tile)/6_final.sdc $(TILE_FINAL)/nassa_tile.sdc
+	cp $(call orfs_reports,nassa_tile)/nassa_final_report_timing.rpt $(TILE_FINAL)/timing.rpt
+	cp $(call orfs_results,nassa_tile)/6_final.gds $@
+	head -n 20 $(TILE_FINAL)/timing.rpt
+
+# Each corner's view is written in a session of its own, or every view gets
+# the slow clock-to-output.
+$(TILE_FINAL)/nassa_tile.lef: $(TILE_FINAL)/nassa_tile.gds $(TILE_OUT)/stamps/views
+	cp $(call orfs_results,nassa_tile)/6_final.odb $(call orfs_results,nassa_tile)/6_9_views.odb
+	cp $(call orfs_results,nassa_tile)/6_final.spef $(call orfs_results,nassa_tile)/6_9_views.spef
+	cp $(TILE_VIEWS_SDC) $(call orfs_results,nassa_tile)/6_9_views.sdc
+	$(foreach corner,slow typical fast,$(call orfs,nassa_tile,$(TILE_NETLIST),$(TILE_SDC),do-generate_abstract \
+	  ABSTRACT_SOURCE=6_9_views CORNERS=$(corner)) &&) true
+	$(foreach corner,slow typical fast,cp $(call orfs_results,nassa_tile)/nassa_tile_$(corner).lib $(TILE_FINAL)/ &&) true
+	cp $(call orfs_results,nassa_tile)/nassa_tile.lef $@
 
 # Views come from a copy of the placed tile with the views' constraints, which
 # name no input driver, and from one corner a session, or every view gets the
@@ -153,7 +231,7 @@ check-floorplan:
 check-tile-floorplan:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile
 
-# The check must fail on a tile with a moved pin and on one with a broken chain.
+# The check must fail on a tile with a moved pin, a broken chain or moved lanes.
 check-floorplan-faults:
 	$(PYTHON) tests/faults/check_floorplan_faults.py $(BUILD_DIR)
 

@@ -26,6 +26,7 @@ if { $count < $chains } {
   utl::error FLW 910 "$count scan flops for $chains chains"
 }
 set and_master [$db findMaster "AND2x2_ASAP7_75t_$vt"]
+set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
 
 # A flop whose data comes straight from a port or from a flop on another clock
 # may be a synchronizer's first stage, and no chain may end on one.
@@ -188,7 +189,17 @@ for { set k 0 } { $k < $chains } { incr k } {
 
   lassign [$tail getLocation] x y
   set qn_net [nassa_output_net $tail "scan_chain${k}_tail_qn"]
-  nassa_and "scan_chain${k}_out_and" $and_master $qn_net $scan_enable $out_net $x $y
+  set gated_net [odb::dbNet_create $block "scan_chain${k}_out"]
+  nassa_and "scan_chain${k}_out_and" $and_master $qn_net $scan_enable $gated_net $x $y
+
+  # The port buffer pass sees a constant output in functional mode and skips
+  # it, so the scan output gets its own buffer, kept from later removal.
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_chain${k}_out_buf"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  $port_buffer setDoNotTouch 1
   lappend lengths [llength $chain]
 }
 puts "scan stitch: chains of [join $lengths { }] flops"

@@ -28,6 +28,15 @@ def broken_chain(text):
     return text.replace(found.group(0), "", 1), "4 chains, end to end"
 
 
+def lanes_moved(text):
+    """Every lane cell moved to the north-west corner of the core."""
+    def corner(match):
+        return f"{match.group(1)}{match.group(2)}( 2000 90000 )"
+    faulty = re.sub(r"^(\s*- \\?g_lane\S* \S+ )(.*?\+ (?:PLACED|FIXED) )\( -?\d+ -?\d+ \)",
+                    corner, text, flags=re.M)
+    return faulty, "unit centroids inside their zones"
+
+
 def main():
     build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build"
     layout = next((build / "nassa_tile" / stage / "nassa_tile.def" for stage in ("dplace", "place")
@@ -38,7 +47,7 @@ def main():
     text = layout.read_text()
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for fault in (moved_pin, broken_chain):
+        for fault in (moved_pin, broken_chain, lanes_moved):
             faulty, item = fault(text)
             path = Path(scratch) / f"{fault.__name__}.def"
             path.write_text(faulty)

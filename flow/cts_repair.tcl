@@ -1,0 +1,21 @@
+# ==============================================================================
+# cts_repair.tcl : constraints again and repair after the tree
+# ==============================================================================
+
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+source $::env(NASSA_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(NASSA_FLOW_DIR)/report_timing.tcl
+report_clock_skew -setup >> $nassa_report
+report_clock_min_period >> $nassa_report
