@@ -88,8 +88,21 @@ give the figure.
      - 661.8 x 231.1 um die
      - `d02_top_place.rst`_
 
+   * - t04
+     - tile
+     - ed4c111
+     - sign-off (whole run)
+     - +26.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60.9 % of 9,981 um2
+     - `t04_tile_route.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
 .. _d01_top_place.rst: d01_top_place.rst
 .. _d02_top_place.rst: d02_top_place.rst
+.. _t04_tile_route.rst: t04_tile_route.rst
