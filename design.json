@@ -63,6 +63,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=extreme",
       "+test=walk",
       "+test=ahb",
       "+test=fabric_reset",
