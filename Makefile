@@ -40,6 +40,7 @@ TILE_CONSTRAINTS := $(wildcard constraints/nassa_tile_*.sdc)
 TOP_CONSTRAINTS  := $(wildcard constraints/nassa_dsl_*.sdc)
 
 -include flow/flow.mk
+-include flow/top.mk
 
 # Layout flow inputs follow the synthesis results
 $(BUILD)/nassa_tile/stamps/floorplan: | $(TILE_NETLIST) $(TILE_SDC)

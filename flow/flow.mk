@@ -193,8 +193,9 @@ $(TILE_OUT)/abstract/nassa_tile.lef: $(TILE_OUT)/dplace/nassa_tile.odb $(TILE_VI
 # ------------------------------------------------------------------------------
 
 TOP_FLOORPLAN_IN := $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/floorplan.py \
-  $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/nassa_dsl/config.mk
-TOP_PLACE_IN := $(FLOW_DIR)/report_timing.tcl
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/top_pdn_trim.tcl \
+  $(FLOW_DIR)/nassa_dsl/config.mk
+TOP_PLACE_IN := $(FLOW_DIR)/top_scan_stitch.tcl $(FLOW_DIR)/report_timing.tcl
 
 $(TOP_OUT)/stamps/floorplan: FLOW_ALWAYS $(TOP_NETLIST) $(TOP_SDC)
 	@$(call flow_stamp,$@,$(TOP_FLOORPLAN_IN))

@@ -17,8 +17,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 34.56 -offset 8.64
+# Straps of 1 um and wider need 1 um of spacing on M8 and M9. M9 pairs repeat
+# at half the bump pitch, so every bump's pad covers a strap of its own rail.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 8.64
 
 # Stock via arrays break the deck's cut spacing above M6.
 add_pdn_connect -grid top -layers {M1 M2}

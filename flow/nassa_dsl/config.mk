@@ -25,10 +25,11 @@ export ASAP7_USE_VT     ?= LVT RVT
 export CORNER            = WC
 export CORNERS           = slow fast
 export ADDITIONAL_LEFS  += $(NASSA_TILE)/nassa_tile.lef
+export ADDITIONAL_GDS   += $(wildcard $(NASSA_TILE)/nassa_tile.gds)
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(NASSA_TILE)/nassa_tile_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(NASSA_TILE)/nassa_tile_fast.lib
 export HOLD_SLACK_MARGIN = 10
-export NUM_CORES         = 4
+export NUM_CORES         = 6
 export OR_SEED           = 1
 
 # ------------------------------------------------------------------------------
@@ -36,16 +37,25 @@ export OR_SEED           = 1
 # ------------------------------------------------------------------------------
 
 -include $(NASSA_OUT)/flow/floorplan.mk
+export NASSA_FLOW_DIR      = $(NASSA_FLOW)
+export NASSA_SDC           = $(SDC_FILE)
+export NASSA_SHIFT_SDC     = $(dir $(SDC_FILE))nassa_dsl_shift.sdc
 export FOOTPRINT_TCL       = $(NASSA_OUT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(NASSA_FLOW)/scan_swap.tcl
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(NASSA_FLOW)/pdn_top.tcl
+export POST_PDN_TCL        = $(NASSA_FLOW)/top_pdn_trim.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
+# Chains 2N and 2N+1 hold the top's own flops, one clock each.
+export NASSA_SCAN_CLOCKS      = clk fabric_clk
+export NASSA_SCAN_FIRST_CHAIN = 24
+export POST_GLOBAL_PLACE_TCL  = $(NASSA_FLOW)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(NASSA_FLOW)/report_timing.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
@@ -55,7 +65,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(NASSA_FLOW)/top_cts_setup.tcl
+export POST_CTS_TCL           = $(NASSA_FLOW)/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Without a skew bound the tree builder spends skew on timing, and hold repair
+# pays for it in buffers. Where blocks cover most of the core the default
+# rule also widens the nets into them, which crowds the tile clock pins.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -apply_ndr half
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(NASSA_FLOW)/top_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(NASSA_FLOW)/top_route_check.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Fill and final report
+# ------------------------------------------------------------------------------
+
+# Decap cells added after routing can break spacing to the wires.
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL   = $(NASSA_FLOW)/top_final_setup.tcl
+export POST_FINAL_REPORT_TCL  = $(NASSA_FLOW)/top_final_report.tcl

@@ -1,0 +1,21 @@
+# ==============================================================================
+# top_cts_repair.tcl : constraints again and repair after the top tree
+# ==============================================================================
+
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+source $::env(NASSA_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+source $::env(NASSA_FLOW_DIR)/report_timing.tcl
+source $::env(NASSA_FLOW_DIR)/top_clock_report.tcl
