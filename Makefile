@@ -36,7 +36,7 @@ TILE_VIEWS_SDC   := $(TILE_SYNTH_DIR)/nassa_tile_views.sdc
 TOP_SDC          := $(TOP_SYNTH_DIR)/nassa_dsl.sdc
 TOP_SHIFT_SDC    := $(TOP_SYNTH_DIR)/nassa_dsl_shift.sdc
 
-TILE_CONSTRAINTS := $(wildcard constraints/nassa_tile_*.sdc)
+TILE_CONSTRAINTS := $(filter-out %_views.sdc,$(wildcard constraints/nassa_tile_*.sdc))
 TOP_CONSTRAINTS  := $(wildcard constraints/nassa_dsl_*.sdc)
 
 -include flow/flow.mk
@@ -86,7 +86,8 @@ $(TILE_SHIFT_SDC): constraints/nassa_tile_shift.sdc constraints/nassa_tile_ports
 	$(call flatten_sdc,$<,$@)
 $(TILE_VIEWS_SDC): $(TILE_SDC) constraints/nassa_tile_views.sdc
 	@mkdir -p $(@D)
-	{ grep -v '^source ' constraints/nassa_tile_views.sdc; cat $(TILE_SDC); } > $@
+	awk -v flat=$(TILE_SDC) '/^source / { while ((getline line < flat) > 0) print line; next } { print }' \
+	  constraints/nassa_tile_views.sdc > $@
 $(TOP_SDC): constraints/nassa_dsl_func.sdc constraints/nassa_dsl_ports.sdc
 	@mkdir -p $(@D)
 	$(call flatten_sdc,$<,$@)
