@@ -100,9 +100,22 @@ give the figure.
      - 60.9 % of 9,981 um2
      - `t04_tile_route.rst`_
 
+   * - d03
+     - top
+     - a148fb2
+     - sign-off (partial)
+     - +12.6
+     - 0
+     - +7.3
+     - 2
+     - 0
+     - 661.8 x 231.1 um die
+     - `d03_top_route.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
 .. _d01_top_place.rst: d01_top_place.rst
 .. _d02_top_place.rst: d02_top_place.rst
 .. _t04_tile_route.rst: t04_tile_route.rst
+.. _d03_top_route.rst: d03_top_route.rst
