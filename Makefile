@@ -308,10 +308,15 @@ front-tile:
 front-top:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
 
+# Both levels from the committed files to GDS, the whole sign-off run of each,
+# then the project's own checks. The tile's run must end before the top's,
+# whose levels check reads it.
 signoff:
-	@echo "signoff: the tile and top are not yet routed, so no GDS exists to sign off." >&2
-	@echo "signoff: run 'make early' and 'make front' for the checks available before routing." >&2
-	@exit 1
+	$(MAKE) --no-print-directory final-tile views-tile
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml
+	$(MAKE) --no-print-directory final-top
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml
+	$(MAKE) --no-print-directory check-floorplan vt-share stage-balance latency-netlist scan-shift reset-x
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -382,4 +387,4 @@ help:
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
-	@echo "signoff                full sign-off (needs routed layouts)"
+	@echo "signoff                both levels to GDS, sign-off and own checks"
