@@ -1,0 +1,88 @@
+# Nassa-DSL
+
+Nassa-DSL is the Wilson-clover stencil engine of a lattice QCD accelerator,
+built in ASAP7 at 1.125 GHz as a hierarchical hard macro. The top,
+`nassa_dsl`, holds an AHB-Lite register file, the lattice sequencer and the
+per-tile credits, and twelve copies of one hardened logic-only tile,
+`nassa_tile`. Each tile applies the clover-improved Wilson operator to one
+lattice site every 108 cycles, bit-exact against the reference model.
+
+![Routed top, 12 tiles (run d03)](doc/images/nassa_dsl_routed.png)
+
+**Status: not signed off.** The tile passes every check of the sign-off
+command (run t04). The top is routed to GDS, with every layout, logic and
+timing check of its first run passing, but its run did not finish and it has
+open items, so the design as a whole is not signed off.
+
+## Targets and results
+
+The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), whose table gives the commit of each. Slacks of the top are timed against the
+tile's Liberty model, not flat across the hierarchy.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +12.6 ps (routed, extracted) | runs t04, d03 |
+| hold at SS and FF | met | tile +9.3 ps, top +7.3 ps | runs t04, d03 |
+| tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the stitched netlist | tile bench, `make latency-netlist` |
+| site interval per tile | at most 108 cycles | 108 | tile and top benches |
+| throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
+| placed cells | about 430,000 | 422,317 at placement (12 x 34,359 + 10,009) | runs t02, d02 |
+| tile utilization | 62 % | 60.9 % routed | run t04 |
+| SLVT share, tile and total | at most 32 % | 8.3 % and 8.1 % placed, 10.5 % routed tile | `make vt-share`, run t04 |
+| channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 0.59 % top without the tiles' current | runs t04, d03 |
+| stage balance, arithmetic stages | at least 60 % of the period | 69 to 83 % on the routed tile | `make stage-balance`, run t04 |
+| scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
+| unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
+
+## Closed and open
+
+Closed: the specification and interface, the bit-exact model and its
+vectors, the RTL of both levels, both testbenches, constraints for both
+modes at both levels, synthesis, floorplans, power grids, scan, clock trees
+and routing of both levels, the tile's GDS and views, and the tile's whole
+sign-off run.
+
+Open, each listed with its figure in [signoff/pending](signoff/pending):
+
+- The top's sign-off run ended part way: its DRC deck and mutants did not
+  finish, and its shift mode found the tile's scan outputs unconstrained.
+  The tile's views now carry the scan arcs, but the top has not been run
+  again on them.
+- The top catches 25 of 30 mutants against 26. The five survivors are
+  held unobservable by reading the RTL, without a proof.
+- The locked throughput goal of 166.6 sites/us is the figure for 16 tiles.
+  At 12 tiles, chosen from the placed cell count as the requirements allow,
+  the throughput scales to 125.0, so the goal stays open.
+- The top's clock tree comes from the tree builder with a 40 ps skew bound,
+  not from the delay-matched trunk of the specification. Flat timing across
+  the hierarchy and the skew and insertion script are not written yet.
+
+The RTL is not frozen yet.
+
+## Building and testing
+
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off
+command's front-end checks with mutants at both levels, the tile flow
+through placement, equivalence of the placed tile with its RTL, the early
+checks at both levels, and the project's own checks (floorplan and scan,
+stage balance, SLVT share, scan shift, latency on the netlist, four-state
+reset), each of which is also seen to fail on a bad input. `make signoff`
+takes both levels to GDS and runs the whole sign-off command and the own
+checks. `make help` lists the other targets. Stages are redone only when the
+content of their inputs changes.
+
+The flow needs the installed `signoff` command, which is the project's
+sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
+Verilator, KLayout and Python 3 with NumPy. The synthesis, layout,
+simulation and equivalence tools, their versions and which step each runs
+are described in [tools/README.rst](tools/README.rst).
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design specification, with floorplan, clocks, power and budgets.
+- [doc/interface.rst](doc/interface.rst): ports, site and result formats, commands and registers.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
+- [runs/README.rst](runs/README.rst): the run table and run records.
