@@ -91,7 +91,7 @@ give the figure.
    * - t04
      - tile
      - ed4c111
-     - sign-off (whole run)
+     - SIGNOFF PASS
      - +26.8
      - 0
      - +9.3

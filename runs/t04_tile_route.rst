@@ -81,3 +81,47 @@ the wires, puts every arithmetic stage between 69% and 83% of the period.
 The hold margin of 9.3 ps at FF is thin for flat timing at the top, where
 the machine notes lead to expect 4 to 6 ps less. Equivalence of the routed
 netlist rests on the sign-off's equiv and rtl checks, which passed.
+
+4. Second Whole Run
+===================
+
+With the record row moved to the top, the whole run was repeated at commit
+5222955 on the same layout. Its verdict lines are given below.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  structure    6 of 6 items passed, 37 s
+   PASS  lvs          7 of 7 items passed, 109 s
+   PASS  grid         7 of 7 items passed, 188 s
+   PASS  equiv        5 of 5 items passed, 285 s
+   PASS  parasitics   3 of 3 items passed, 288 s
+   PASS  electrical   13 of 13 items passed, 288 s
+   PASS  slack        30 of 30 items passed, 290 s
+   PASS  crossings    2 of 2 items passed, 293 s
+   PASS  corners      11 of 11 items passed, 293 s
+   PASS  bench        10 of 10 items passed, 426 s
+   PASS  exceptions   3 of 3 items passed, 590 s
+   PASS  constrained  19 of 19 items passed, 591 s
+   PASS  clocks       10 of 10 items passed, 591 s
+   PASS  sdc          20 of 20 items passed, 591 s
+   PASS  routing      6 of 6 items passed, 606 s
+   PASS  coverage     3 of 3 items passed, 608 s
+   PASS  power        3 of 3 items passed, 625 s
+   PASS  rtl          5 of 5 items passed, 643 s
+   PASS  gatesim      14 of 14 items passed, 643 s
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 685 s
+   PASS  mutants      2 of 2 items passed, 780 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nassa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
