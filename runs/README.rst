@@ -112,6 +112,18 @@ give the figure.
      - 661.8 x 231.1 um die
      - `d03_top_route.rst`_
 
+   * - d04
+     - top
+     - badddf1
+     - sign-off (17 checks)
+     - +22.4
+     - 0
+     - +4.1
+     - 0
+     - not run
+     - 661.8 x 231.1 um die
+     - `d04_top_views.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -119,3 +131,4 @@ give the figure.
 .. _d02_top_place.rst: d02_top_place.rst
 .. _t04_tile_route.rst: t04_tile_route.rst
 .. _d03_top_route.rst: d03_top_route.rst
+.. _d04_top_views.rst: d04_top_views.rst

@@ -9,10 +9,10 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 ![Routed top, 12 tiles (run d03)](doc/images/nassa_dsl_routed.png)
 
-**Status: not signed off.** The tile passes every check of the sign-off
-command (run t04). The top is routed to GDS, with every layout, logic and
-timing check of its first run passing, but its run did not finish and it has
-open items, so the design as a whole is not signed off.
+**Status: not signed off.** The tile has SIGNOFF PASS (run t04). The top is
+routed to GDS and passes the 17 timing, layout and logic checks run on it
+(run d04), but its DRC, mutants and throughput goal are open, so the design
+as a whole is not signed off.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ tile's Liberty model, not flat across the hierarchy.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +12.6 ps (routed, extracted) | runs t04, d03 |
-| hold at SS and FF | met | tile +9.3 ps, top +7.3 ps | runs t04, d03 |
+| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +22.4 ps (routed, extracted) | runs t04, d04 |
+| hold at SS and FF | met | tile +9.3 ps, top +4.1 ps | runs t04, d04 |
 | tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the stitched netlist | tile bench, `make latency-netlist` |
 | site interval per tile | at most 108 cycles | 108 | tile and top benches |
 | throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
@@ -31,7 +31,7 @@ tile's Liberty model, not flat across the hierarchy.
 | tile utilization | 62 % | 60.9 % routed | run t04 |
 | SLVT share, tile and total | at most 32 % | 8.3 % and 8.1 % placed, 10.5 % routed tile | `make vt-share`, run t04 |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
-| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 0.59 % top without the tiles' current | runs t04, d03 |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t04, d04 |
 | stage balance, arithmetic stages | at least 60 % of the period | 69 to 83 % on the routed tile | `make stage-balance`, run t04 |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
@@ -46,10 +46,9 @@ sign-off run.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 
-- The top's sign-off run ended part way: its DRC deck and mutants did not
-  finish, and its shift mode found the tile's scan outputs unconstrained.
-  The tile's views now carry the scan arcs, but the top has not been run
-  again on them.
+- The top's DRC deck has not finished on the final layout, and the top's
+  bench, coverage, gate-level simulation, `rtl` and `size` checks ran
+  only on the layout of run d03, which passed them.
 - The top catches 25 of 30 mutants against 26. The five survivors are
   held unobservable by reading the RTL, without a proof.
 - The locked throughput goal of 166.6 sites/us is the figure for 16 tiles.
