@@ -31,21 +31,23 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - serious
      - Drop shared as 0.5 % tile and 2.5 % top. Each bump modelled as the
        points of the M9 straps under its 16 um pad.
-     - sign-off ir at both levels (*open*)
+     - sign-off ir at both levels: 0.244% in the tile (run t04), 1.38% at
+       the top with the bump map and the tiles' current (run d04)
    * - R2
      - A 72 x 90 um tile sized from pre-scan area ends at 72 to 77 % after
        scan, hold buffers, tree and clones.
      - serious
      - First outline is the synthesized area times 1.2 at 62 %, corrected
        from the first routed run.
-     - utilization item of the floorplan check on the placed tile; routed
-       tile in runs/ (*open*)
+     - utilization item of the floorplan check on the placed tile; 60.9% on
+       the routed tile (run t04)
    * - R3
      - 3,136 stream ports without a buffer fail the top's electrical check.
      - serious
      - A strip of port buffers about 4 um deep between each tile's stream
        edge and the die edge.
-     - sign-off electrical and flat stream timing at the top (*open*)
+     - sign-off electrical at the top (run d04); flat stream timing
+       (*open*)
    * - R4
      - Operand select, Booth recoding, partial products and a six-level
        tree take 1,030 ps at SS in RVT against 862 ps.
@@ -61,7 +63,8 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - serious
      - Each leaf drives the tile pins directly and the spine registers
        through a delay matched to the tile's insertion.
-     - flat timing at SS and FF and the skew script (*open*)
+     - hold at FF from the spine to every tile ``rst_n`` (+48.5 ps worst,
+       run d03); flat timing and the skew script (*open*)
    * - R6
      - Through a two-flop synchronizer the AHB slave leaves reset one edge
        late and loses a write issued in the first cycle after reset.
@@ -88,14 +91,15 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - An H-tree to N/2 columns cannot balance 6 or 7 columns.
      - minor
      - H-tree for 8 columns, a trunk with delay-matched taps for 6 or 7.
-     - skew and insertion script at the chosen tile count (*open*)
+     - skew and insertion script at the chosen tile count (*open*); the
+       top's tree is still the tree builder's (run d03)
    * - R10
      - A flop behind a gate whose enable is low in reset never sees the
        reset edge.
      - minor
      - The clock-gate wrapper ORs the local reset into its enable.
      - ``make reset-x`` (RTL and synthesized netlists), gate-level runs
-       from random starts (sign-off gatesim, *open*)
+       from random starts (sign-off gatesim, runs t04 and d03)
    * - R11
      - A 77 um column pitch puts tile pins off the top's M5 tracks.
      - minor
@@ -154,6 +158,6 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 2. Open Cover
 =============
 
-Rows marked *open* need a routed layout or a script of the next stage
-(routing, the designed clock tree, the scan shift and four-state
-simulations). They are carried in ``signoff/pending`` until they run.
+Rows marked *open* need a script or a structure that is not built yet:
+flat timing across the hierarchy, the skew and insertion script and the
+designed clock trunk of the top.
