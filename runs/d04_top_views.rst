@@ -62,3 +62,18 @@ static IR drop, top             1.38 % (9.6 mV, limit 2.5 %)
 The drop now carries the tiles' current through ``levels``, which run d03
 left out. Hold at FF has 4.1 ps of margin, timed against the tiles' Liberty
 and not flat across the hierarchy.
+
+The top's DRC deck was then run alone on the same GDS (322 of its 1,608
+windows of 10 um). It found no marker beyond the 15 rules that stock blocks
+break too.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1584 s
+           note: the deck ran on 322 of the die's 1608 windows; --seed draws others
+           note: 322790 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The failing item is again the pending row, under which nothing failed; it
+was removed. The bench, coverage, mutants, gate-level simulation, ``rtl``,
+``size`` and ``record`` checks have not been run on this layout, so the top
+still has no whole sign-off run.

@@ -10,9 +10,9 @@ lattice site every 108 cycles, bit-exact against the reference model.
 ![Routed top, 12 tiles (run d03)](doc/images/nassa_dsl_routed.png)
 
 **Status: not signed off.** The tile has SIGNOFF PASS (run t04). The top is
-routed to GDS and passes the 17 timing, layout and logic checks run on it
-(run d04), but its DRC, mutants and throughput goal are open, so the design
-as a whole is not signed off.
+routed to GDS and passes the 18 timing, layout, logic and DRC checks run on
+it (run d04), but it has no whole run yet, and its mutants and throughput
+goal are open, so the design as a whole is not signed off.
 
 ## Targets and results
 
@@ -46,9 +46,9 @@ sign-off run.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 
-- The top's DRC deck has not finished on the final layout, and the top's
-  bench, coverage, gate-level simulation, `rtl` and `size` checks ran
-  only on the layout of run d03, which passed them.
+- The top has no whole sign-off run on its final layout: its bench,
+  coverage, gate-level simulation, `rtl` and `size` checks ran only on the
+  layout of run d03, which passed them.
 - The top catches 25 of 30 mutants against 26. The five survivors are
   held unobservable by reading the RTL, without a proof.
 - The locked throughput goal of 166.6 sites/us is the figure for 16 tiles.
