@@ -115,12 +115,12 @@ give the figure.
    * - d04
      - top
      - badddf1
-     - sign-off (17 checks)
+     - sign-off (18 checks)
      - +22.4
      - 0
      - +4.1
      - 0
-     - not run
+     - 0
      - 661.8 x 231.1 um die
      - `d04_top_views.rst`_
 
