@@ -449,3 +449,7 @@ the layouts are routed, utilization, SLVT share, channel width, clock skew
 and insertion at the tile pins, flat timing across the hierarchy, latency on
 the final netlist, a scan shift simulation and a four-state reset
 simulation.
+
+The RTL is frozen at commit ea47412 (RTL last changed in 97365ce). After the
+freeze, every RTL change must name in its commit message the report, review
+finding or failing test that calls for it.

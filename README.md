@@ -58,7 +58,10 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   not from the delay-matched trunk of the specification. Flat timing across
   the hierarchy and the skew and insertion script are not written yet.
 
-The RTL is not frozen yet.
+The RTL is frozen at commit ea47412, whose RTL last changed in 97365ce.
+No report of runs t04 and d04 called for an RTL change.
+After the freeze, every change under `rtl/` must name in its commit message
+the report, review finding or failing test that calls for it.
 
 ## Building and testing
 
