@@ -161,6 +161,58 @@ stage-balance-fault: $(TILE_PLACED_ODB) $(TILE_SDC)
 	@echo "stage-balance-fault: a 99% floor fails, as it must"
 
 # ------------------------------------------------------------------------------
+# Flat timing and clock skew across the hierarchy
+# ------------------------------------------------------------------------------
+# Both routed netlists are timed as one design with the top's functional SDC,
+# each tile copy with the tile's own SPEF, at SS and at FF in a session each.
+# Negative slack, a loaded net without parasitics, a missing input or a
+# time-out fails. The skew check holds the mean clock arrival of each tile's
+# registers to within 27 ps of its column's spine registers. The layouts are
+# not rebuilt from here. A tile left without its SPEF, an SDC with 300 ps of
+# setup uncertainty and a 1 ps skew limit must each fail.
+TILE_FLAT_DIR  := $(BUILD)/nassa_tile/flat
+TOP_FLAT_DIR   := $(BUILD)/nassa_dsl/flat
+TILE_SPEF      := $(call orfs_results,nassa_tile)/6_final.spef
+TOP_SPEF       := $(call orfs_results,nassa_dsl)/6_final.spef
+FLAT_FAULT_SDC := $(TOP_FLAT_DIR)/nassa_dsl_uncertainty.sdc
+
+flat_timing = $(PYTHON) flow/flat_timing.py --exe $(PNR_EXE) --threads $(THREADS)
+flat_top    = $(flat_timing) --top nassa_dsl --netlist $(TOP_FINAL)/nassa_dsl.v --spef $(TOP_SPEF) \
+  --block nassa_tile --block-netlist $(TILE_FINAL)/nassa_tile.v --block-spef $(TILE_SPEF) \
+  --compare $(TOP_FINAL)/timing.rpt
+
+# $(call flat_fault,NAME,REASON,OPTIONS): passes only if the check fails on REASON
+define flat_fault
+	@if $(flat_top) --corner slow $(3) --report $(TOP_FLAT_DIR)/$(1).txt > /dev/null 2>&1; then \
+	  echo "$(1): the check passed"; exit 1; fi
+	@grep -q "^verdict FAIL.*$(2)" $(TOP_FLAT_DIR)/$(1).txt || { echo "$(1): the check did not fail on $(2)"; exit 1; }
+	@echo "$(1): the check fails on $(2), as it must"
+endef
+
+.PHONY: flat-timing flat-timing-tile flat-timing-fault clock-skew clock-skew-fault
+flat-timing: $(TOP_SDC)
+	$(flat_top) --sdc $(TOP_SDC) --corner slow --corner fast --judge timing --report $(TOP_FLAT_DIR)/flat_timing.txt
+
+# The tile alone must agree with its own final report within 3 ps.
+flat-timing-tile: $(TILE_SDC)
+	$(flat_timing) --top nassa_tile --netlist $(TILE_FINAL)/nassa_tile.v --spef $(TILE_SPEF) --sdc $(TILE_SDC) \
+	  --compare $(TILE_FINAL)/timing.rpt --agree-within 3 --corner slow --corner fast --judge timing \
+	  --report $(TILE_FLAT_DIR)/flat_timing.txt
+
+flat-timing-fault: $(TOP_SDC)
+	$(call flat_fault,flat_timing_no_spef,annotation,--sdc $(TOP_SDC) --judge timing --omit 'gen_col[3].u_south')
+	@mkdir -p $(TOP_FLAT_DIR)
+	sed 's/^set_clock_uncertainty -setup 27 /set_clock_uncertainty -setup 300 /' $(TOP_SDC) > $(FLAT_FAULT_SDC)
+	@grep -q "^set_clock_uncertainty -setup 300 " $(FLAT_FAULT_SDC)
+	$(call flat_fault,flat_timing_uncertainty,setup,--sdc $(FLAT_FAULT_SDC) --judge timing)
+
+clock-skew: $(TOP_SDC)
+	$(flat_top) --sdc $(TOP_SDC) --corner slow --corner fast --judge skew --report $(TOP_FLAT_DIR)/clock_skew.txt
+
+clock-skew-fault: $(TOP_SDC)
+	$(call flat_fault,clock_skew_1ps,skew,--sdc $(TOP_SDC) --judge skew --skew-limit 1)
+
+# ------------------------------------------------------------------------------
 # SLVT share
 # ------------------------------------------------------------------------------
 # At most 32% of the cells of the tile and of the whole design are SLVT. The
@@ -316,7 +368,8 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml
 	$(MAKE) --no-print-directory final-top
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml
-	$(MAKE) --no-print-directory check-floorplan vt-share stage-balance latency-netlist scan-shift reset-x
+	$(MAKE) --no-print-directory check-floorplan vt-share stage-balance latency-netlist scan-shift reset-x \
+	  flat-timing clock-skew
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -381,6 +434,8 @@ help:
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "stage-balance          worst path of each datapath stage of the tile"
+	@echo "flat-timing            both routed levels timed as one design, SS and FF"
+	@echo "clock-skew             tile registers against their spine registers"
 	@echo "vt-share               SLVT share of the tile and of the design"
 	@echo "scan-shift             shift through every scan chain of the tile"
 	@echo "latency-netlist        tile latency on its latest netlist"
