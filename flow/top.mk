@@ -9,8 +9,8 @@ TOP_FINAL      := $(TOP_OUT)/final
 # $(call top_orfs,TARGETS)
 top_orfs = $(call orfs,nassa_dsl,$(TOP_NETLIST),$(TOP_SDC),NASSA_TILE=$(abspath $(TOP_TILE_VIEWS)) $(1))
 
-TOP_CTS_IN   := $(FLOW_DIR)/top_cts_setup.tcl $(FLOW_DIR)/top_cts_repair.tcl \
-  $(FLOW_DIR)/nassa_dsl/config.mk
+TOP_CTS_IN   := $(FLOW_DIR)/top_cts_setup.tcl $(FLOW_DIR)/top_clock_trunk.tcl \
+  $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_cts_repair.tcl $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_GRT_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_route_check.tcl \
   $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_ROUTE_IN := $(FLOW_DIR)/nassa_dsl/config.mk

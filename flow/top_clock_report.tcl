@@ -16,32 +16,41 @@ foreach corner $::env(CORNERS) {
 }
 
 # tile pins against their column's spine registers
-# A session holds both corners, so the late arrival is the slow corner's and
-# the early one the fast corner's.
-proc nassa_arrival { pins edge } {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property $pin arrival_${edge}_rise] }]
-    incr count
-  }
-  return [expr { $count ? $sum / $count : 0.0 }]
-}
-
+source $::env(NASSA_FLOW_DIR)/top_clock_trunk.tcl
 set out [open $nassa_clock_report a]
 puts $out ""
 puts $out "clk arrival at the pins without the tile's own tree (ps)"
 puts $out [format "%-8s %10s %10s %10s %10s %10s %10s" column north_max south_max spine_max \
   north_min south_min spine_min]
-for { set column 0 } { [llength [get_cells -quiet "gen_col\\\[$column\\\].u_north"]] > 0 } { incr column } {
+foreach column [clock_columns] {
   set north [get_pins "gen_col\\\[$column\\\].u_north/clk"]
   set south [get_pins "gen_col\\\[$column\\\].u_south/clk"]
   set spine [get_pins -quiet "gen_col\\\[$column\\\].u_link.*/CLK"]
   set row [list $column]
   foreach edge {max min} {
-    lappend row [nassa_arrival $north $edge] [nassa_arrival $south $edge] [nassa_arrival $spine $edge]
+    lappend row [clock_mean_arrival $north $edge] [clock_mean_arrival $south $edge] \
+      [clock_mean_arrival $spine $edge]
   }
   puts $out [format "%-8s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" {*}$row]
+}
+
+# Tile registers count from the pin with the tile's own tree, from its
+# Liberty at the pin's slew and derated as the constraints derate cells.
+puts $out ""
+puts $out "mean clk arrival at tile registers and top registers (ps), late at slow, early at fast"
+puts $out [format "%-8s %8s %8s %8s %8s %8s %8s %8s %8s" group tiles_ss top_ss diff_ss \
+  tiles_ff top_ff diff_ff tree_ss tree_ff]
+foreach group [concat [clock_columns] control] {
+  lassign [clock_group_pins $group] tiles sinks
+  set row [list $group]
+  foreach edge {max min} {
+    set tile [clock_tile_arrival $tiles $edge]
+    set top [clock_mean_arrival $sinks $edge]
+    lappend row $tile $top [expr { $top - $tile }]
+  }
+  set pin [lindex $tiles 0]
+  lappend row [clock_tile_insertion $pin max] [clock_tile_insertion $pin min]
+  puts $out [format "%-8s %8.1f %8.1f %+8.1f %8.1f %8.1f %+8.1f %8.1f %8.1f" {*}$row]
 }
 close $out
 

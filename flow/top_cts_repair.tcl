@@ -1,9 +1,12 @@
 # ==============================================================================
-# top_cts_repair.tcl : constraints again and repair after the top tree
+# top_cts_repair.tcl : delay trim, constraints again and repair after the tree
 # ==============================================================================
 
+# matched delays
+clock_trunk_trim
+
 # The port budgets count from the mean clock arrival, which exists only once
-# the tree is built, so the constraints are read again here.
+# the tree is built and trimmed, so the constraints are read again here.
 set ::clock_tree_built 1
 source $::env(NASSA_SDC)
 set_propagated_clock [all_clocks]
@@ -18,4 +21,8 @@ estimate_parasitics -placement
 
 # reports
 source $::env(NASSA_FLOW_DIR)/report_timing.tcl
+
+# The clock report reads the routed clock wires that the trim was made on.
+clock_trim_parasitics
 source $::env(NASSA_FLOW_DIR)/top_clock_report.tcl
+estimate_parasitics -placement
