@@ -338,7 +338,7 @@ reset-x-fault:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-FRONT_CHECKS ?= lock,design,bench,mutants
+FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: early early-tile early-top front front-tile front-top signoff
