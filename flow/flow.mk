@@ -56,7 +56,7 @@ flow_stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \
 
 .PHONY: floorplan-tile place-tile dplace-tile cts-tile grt-tile route-tile final-tile \
   views-tile abstract-tile floorplan-top place-top \
-  check-floorplan check-tile-floorplan check-floorplan-faults pictures
+  check-floorplan check-tile-floorplan check-floorplan-faults pictures pictures-routed
 
 FLOW_ALWAYS:
 
@@ -237,6 +237,17 @@ check-floorplan-faults:
 	$(PYTHON) tests/faults/check_floorplan_faults.py $(BUILD_DIR)
 
 pictures: $(IMAGE_DIR)/nassa_tile_placed.png $(IMAGE_DIR)/nassa_dsl_placed.png
+
+# Routed pictures come from the GDS, with the signal metals of each level.
+pictures-routed: $(IMAGE_DIR)/nassa_tile_routed.png $(IMAGE_DIR)/nassa_dsl_routed.png
+
+$(IMAGE_DIR)/nassa_tile_routed.png: $(TILE_FINAL)/nassa_tile.gds $(FLOW_DIR)/gds_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/gds_picture.py $< $@ --width 800 --top-metal M6
+
+$(IMAGE_DIR)/nassa_dsl_routed.png: $(TOP_OUT)/final/nassa_dsl.gds $(FLOW_DIR)/gds_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/gds_picture.py $< $@ --width 1600 --top-metal M7
 
 $(IMAGE_DIR)/nassa_tile_placed.png: $(TILE_OUT)/dplace/nassa_tile.odb $(FLOW_DIR)/picture.py
 	mkdir -p $(IMAGE_DIR)

@@ -7,7 +7,7 @@ per-tile credits, and twelve copies of one hardened logic-only tile,
 `nassa_tile`. Each tile applies the clover-improved Wilson operator to one
 lattice site every 108 cycles, bit-exact against the reference model.
 
-![Routed top, 12 tiles (run d03)](doc/images/nassa_dsl_routed.png)
+![Routed top, 12 tiles, M1 to M7 (run d06)](doc/images/nassa_dsl_routed.png)
 
 **Status: not signed off.** The tile has SIGNOFF PASS (run t04). The top is
 routed to GDS and passes the 18 timing, layout, logic and DRC checks run on
