@@ -46,7 +46,9 @@ proc clock_net_create { name { rule clock_trunk } } {
   return $net
 }
 
-# A buffer centred on {x y} in microns, placed legally later.
+# A buffer centred on {x y} in microns, placed legally later. A net and a
+# cell of one name break the Verilog netlist, so buffers are named clkbuf_
+# where their output nets are named clk_.
 proc clock_buffer_create { name cell x y input output } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -292,9 +294,9 @@ proc clock_trunk_build { } {
       set x [expr { $port_x + $along - $rise }]
       set y $spine_y
     }
-    set name [expr { $k == $segments ? "clk_trunk_centre" : "clk_trunk_feed_$k" }]
-    set output [clock_net_create $name]
-    clock_buffer_create $name $::clock_trunk_cell $x $y $net $output
+    set name [expr { $k == $segments ? "trunk_centre" : "trunk_feed_$k" }]
+    set output [clock_net_create clk_$name]
+    clock_buffer_create clkbuf_$name $::clock_trunk_cell $x $y $net $output
     set net $output
   }
   set centre_net $net
@@ -306,7 +308,7 @@ proc clock_trunk_build { } {
     foreach x [dict get $paths $group] {
       incr k
       set output [clock_net_create clk_tap_${group}_$k]
-      clock_buffer_create clk_tap_${group}_$k $::clock_repeater_cell $x $spine_y $net $output
+      clock_buffer_create clkbuf_tap_${group}_$k $::clock_repeater_cell $x $spine_y $net $output
       set net $output
     }
     if { $group != "control" } {
@@ -327,9 +329,9 @@ proc clock_trunk_build { } {
     set root_y [expr { $sum_y / [llength $sinks] }]
     set tap_end [lindex [dict get $paths $group] end]
     set drive_net [clock_net_create clk_drive_$group]
-    clock_buffer_create clk_drive_$group $::clock_repeater_cell $tap_end $spine_y $net $drive_net
+    clock_buffer_create clkbuf_drive_$group $::clock_repeater_cell $tap_end $spine_y $net $drive_net
     set leaf_net [clock_net_create [clock_leaf_net $group] ""]
-    clock_buffer_create clk_root_$group $::clock_repeater_cell $root_x $root_y $drive_net $leaf_net
+    clock_buffer_create clkbuf_root_$group $::clock_repeater_cell $root_x $root_y $drive_net $leaf_net
     foreach iterm $sinks {
       $iterm connect $leaf_net
     }
@@ -362,10 +364,10 @@ proc clock_leaf_net { group } {
 # wire to the root.
 proc clock_delay_chain { group } {
   set chain {}
-  set inst [[ord::get_db_block] findInst clk_drive_$group]
+  set inst [[ord::get_db_block] findInst clkbuf_drive_$group]
   while { 1 } {
     set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    if { ![string match clk_delay_${group}_* [$inst getName]] } {
+    if { ![string match clkbuf_delay_${group}_* [$inst getName]] } {
       break
     }
     set chain [linsert $chain 0 $inst]
@@ -376,7 +378,7 @@ proc clock_delay_chain { group } {
 # The chain of a group anew, with count cells beside its driver.
 proc clock_chain_build { group count } {
   set block [ord::get_db_block]
-  set drive [$block findInst clk_drive_$group]
+  set drive [$block findInst clkbuf_drive_$group]
   set chain [clock_delay_chain $group]
   set input [[[expr { [llength $chain] ? [lindex $chain 0] : $drive }] findITerm A] getNet]
   foreach inst [concat $chain $drive] {
@@ -392,7 +394,7 @@ proc clock_chain_build { group count } {
   set net $input
   for { set i 0 } { $i < $count } { incr i } {
     set output [clock_net_create clk_delay_${group}_$i]
-    clock_buffer_create clk_delay_${group}_$i $::clock_delay_cell $x $y $net $output
+    clock_buffer_create clkbuf_delay_${group}_$i $::clock_delay_cell $x $y $net $output
     set net $output
   }
   [$drive findITerm A] connect $net
@@ -405,7 +407,7 @@ proc clock_delay_step { group chain } {
   if { [llength $chain] == 0 } {
     return {21.0 10.5}
   }
-  set drive [[ord::get_db_block] findInst clk_drive_$group]
+  set drive [[ord::get_db_block] findInst clkbuf_drive_$group]
   set first [get_pins [[lindex $chain 0] getName]/A]
   set last [get_pins [$drive getName]/A]
   set count [llength $chain]
