@@ -31,8 +31,9 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - serious
      - Drop shared as 0.5 % tile and 2.5 % top. Each bump modelled as the
        points of the M9 straps under its 16 um pad.
-     - sign-off ir at both levels: 0.244% in the tile (run t04), 1.38% at
-       the top with the bump map and the tiles' current (run d04)
+     - sign-off ir at both levels: 0.244% in the tile (runs t04, t05),
+       1.38% at the top with the bump map and the tiles' current (runs
+       d04, d06)
    * - R2
      - A 72 x 90 um tile sized from pre-scan area ends at 72 to 77 % after
        scan, hold buffers, tree and clones.
@@ -46,8 +47,9 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - serious
      - A strip of port buffers about 4 um deep between each tile's stream
        edge and the die edge.
-     - sign-off electrical at the top (run d04); flat stream timing
-       (*open*)
+     - sign-off electrical at the top (run d06); ``make flat-timing``
+       across the stream ports, setup +8.6 ps at SS and hold +8.1 ps at FF
+       (run d06)
    * - R4
      - Operand select, Booth recoding, partial products and a six-level
        tree take 1,030 ps at SS in RVT against 862 ps.
@@ -63,8 +65,10 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - serious
      - Each leaf drives the tile pins directly and the spine registers
        through a delay matched to the tile's insertion.
-     - hold at FF from the spine to every tile ``rst_n`` (+48.5 ps worst,
-       run d03); flat timing and the skew script (*open*)
+     - ``make flat-timing``: hold at FF from the spine to every tile
+       ``rst_n`` +57.2 ps worst, flat (run d06); ``make clock-skew``: tile
+       and spine registers of each column within 14.0 ps of one mean
+       arrival at SS and 3.6 ps at FF, against 27 ps (run d06)
    * - R6
      - Through a two-flop synchronizer the AHB slave leaves reset one edge
        late and loses a write issued in the first cycle after reset.
@@ -91,15 +95,15 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - An H-tree to N/2 columns cannot balance 6 or 7 columns.
      - minor
      - H-tree for 8 columns, a trunk with delay-matched taps for 6 or 7.
-     - skew and insertion script at the chosen tile count (*open*); the
-       top's tree is still the tree builder's (run d03)
+     - the top's trunk with six matched taps (``flow/top_clock_trunk.tcl``)
+       and ``make clock-skew`` at 12 tiles (run d06)
    * - R10
      - A flop behind a gate whose enable is low in reset never sees the
        reset edge.
      - minor
      - The clock-gate wrapper ORs the local reset into its enable.
      - ``make reset-x`` (RTL and synthesized netlists), gate-level runs
-       from random starts (sign-off gatesim, runs t04 and d03)
+       from random starts (sign-off gatesim, runs t05 and d06)
    * - R11
      - A 77 um column pitch puts tile pins off the top's M5 tracks.
      - minor
@@ -158,6 +162,5 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 2. Open Cover
 =============
 
-Rows marked *open* need a script or a structure that is not built yet:
-flat timing across the hierarchy, the skew and insertion script and the
-designed clock trunk of the top.
+No cover is open. Flat timing, the skew and insertion check and the
+top's designed trunk were added for run d06.

@@ -30,6 +30,17 @@ Clock              Period       Use
 
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
+The macro's own clock trees give the insertion delays below, as the mean
+arrival at the registers that time the ports (run d06). The chip's tree
+should be balanced to these figures at the macro's clock pins.
+
+=================  ===========  ===========
+Clock              SS           FF
+=================  ===========  ===========
+``clk``            489 ps       317 ps
+``fabric_clk``     123 ps       75 ps
+=================  ===========  ===========
+
 ``rst_n`` may be asserted and released at any time. It must stay low for at
 least 16 cycles of ``clk`` and 4 cycles of ``fabric_clk`` with both clocks
 running. ``fabric_rst_n`` must be released in step with ``fabric_clk``, as

@@ -124,6 +124,42 @@ give the figure.
      - 661.8 x 231.1 um die
      - `d04_top_views.rst`_
 
+   * - t05
+     - tile
+     - e6d0863
+     - SIGNOFF PASS
+     - +26.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60.9 % of 9,981 um2
+     - `t05_d05_rebuild.rst`_
+
+   * - d05
+     - top
+     - e6d0863
+     - sign-off (stopped in DRC)
+     - +22.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 661.8 x 231.1 um die
+     - `t05_d05_rebuild.rst`_
+
+   * - d06
+     - top
+     - 9af1e68
+     - sign-off (whole)
+     - +16.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 661.8 x 231.1 um die
+     - `d06_top_trunk.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -132,3 +168,5 @@ give the figure.
 .. _t04_tile_route.rst: t04_tile_route.rst
 .. _d03_top_route.rst: d03_top_route.rst
 .. _d04_top_views.rst: d04_top_views.rst
+.. _t05_d05_rebuild.rst: t05_d05_rebuild.rst
+.. _d06_top_trunk.rst: d06_top_trunk.rst

@@ -1,4 +1,19 @@
 name,figure,value
+nassa_dsl,bench_site_interval_cycles,108
+nassa_dsl,bench_sites_per_us,124.98
+nassa_dsl,cell_area_um2,1762.11
+nassa_dsl,core_area_um2,152961
+nassa_dsl,die_area_um2,152961
+nassa_dsl,excepted_endpoints,852
+nassa_dsl,exceptions,8
+nassa_dsl,hold_slack_ns,0.008181
+nassa_dsl,max_delays_ns,0.889
+nassa_dsl,period_ns,0.889
+nassa_dsl,power_mw,178.112
+nassa_dsl,setup_slack_ns,0.016571
+nassa_dsl,synth_cells,6934
+nassa_dsl,timed_endpoints,12074
+nassa_dsl,wire_length_um,94937
 nassa_tile,bench_latency_cycles,127
 nassa_tile,bench_latency_spread_cycles,0
 nassa_tile,bench_site_interval_cycles,108

@@ -9,29 +9,31 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 ![Routed top, 12 tiles, M1 to M7 (run d06)](doc/images/nassa_dsl_routed.png)
 
-**Status: not signed off.** The tile has SIGNOFF PASS (run t04). The top is
-routed to GDS and passes the 18 timing, layout, logic and DRC checks run on
-it (run d04), but it has no whole run yet, and its mutants and throughput
-goal are open, so the design as a whole is not signed off.
+**Status: not signed off.** The tile has SIGNOFF PASS (runs t04 and t05).
+The top has had a whole sign-off run on its final layout (run d06), in
+which every check passed but two open items, its mutants and its throughput
+goal, so the design as a whole is not signed off.
 
 ## Targets and results
 
 The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), whose table gives the commit of each. Slacks of the top are timed against the
-tile's Liberty model, not flat across the hierarchy.
+[runs/README.rst](runs/README.rst), whose table gives the commit of each.
+The sign-off command times the top against the tile's Liberty views;
+`make flat-timing` times both levels as one design.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +22.4 ps (routed, extracted) | runs t04, d04 |
-| hold at SS and FF | met | tile +9.3 ps, top +4.1 ps | runs t04, d04 |
+| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +16.6 ps, flat +8.6 ps | runs t05, d06 |
+| hold at SS and FF | met | tile +9.3 ps, top +8.2 ps, flat +8.1 ps | runs t05, d06 |
+| tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 14.0 ps at SS, 3.6 ps at FF, worst column | `make clock-skew`, run d06 |
 | tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the stitched netlist | tile bench, `make latency-netlist` |
 | site interval per tile | at most 108 cycles | 108 | tile and top benches |
 | throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
 | placed cells | about 430,000 | 422,317 at placement (12 x 34,359 + 10,009) | runs t02, d02 |
-| tile utilization | 62 % | 60.9 % routed | run t04 |
+| tile utilization | 62 % | 60.9 % routed | run t05 |
 | SLVT share, tile and total | at most 32 % | 8.3 % and 8.1 % placed, 10.5 % routed tile | `make vt-share`, run t04 |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
-| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t04, d04 |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t05, d06 |
 | stage balance, arithmetic stages | at least 60 % of the period | 69 to 83 % on the routed tile | `make stage-balance`, run t04 |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
@@ -40,40 +42,37 @@ tile's Liberty model, not flat across the hierarchy.
 
 Closed: the specification and interface, the bit-exact model and its
 vectors, the RTL of both levels, both testbenches, constraints for both
-modes at both levels, synthesis, floorplans, power grids, scan, clock trees
-and routing of both levels, the tile's GDS and views, and the tile's whole
-sign-off run.
+modes at both levels, synthesis, floorplans, power grids, scan, the tile's
+clock tree and the top's designed clk trunk, routing and GDS of both
+levels, the tile's views, the tile's whole sign-off run, the top's whole
+sign-off run apart from the two items below, flat timing across the
+hierarchy and the clock skew check.
 
 Open, each listed with its figure in [signoff/pending](signoff/pending):
 
-- The top has no whole sign-off run on its final layout: its bench,
-  coverage, gate-level simulation, `rtl` and `size` checks ran only on the
-  layout of run d03, which passed them.
 - The top catches 25 of 30 mutants against 26. The five survivors are
   held unobservable by reading the RTL, without a proof.
 - The locked throughput goal of 166.6 sites/us is the figure for 16 tiles.
   At 12 tiles, chosen from the placed cell count as the requirements allow,
   the throughput scales to 125.0, so the goal stays open.
-- The top's clock tree comes from the tree builder with a 40 ps skew bound,
-  not from the delay-matched trunk of the specification. Flat timing across
-  the hierarchy and the skew and insertion script are not written yet.
 
 The RTL is frozen at commit ea47412, whose RTL last changed in 97365ce.
-No report of runs t04 and d04 called for an RTL change.
+No report of runs t04 to d06 called for an RTL change.
 After the freeze, every change under `rtl/` must name in its commit message
 the report, review finding or failing test that calls for it.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-command's front-end checks with mutants at both levels, the tile flow
-through placement, equivalence of the placed tile with its RTL, the early
-checks at both levels, and the project's own checks (floorplan and scan,
-stage balance, SLVT share, scan shift, latency on the netlist, four-state
-reset), each of which is also seen to fail on a bad input. `make signoff`
-takes both levels to GDS and runs the whole sign-off command and the own
-checks. `make help` lists the other targets. Stages are redone only when the
-content of their inputs changes.
+command's front-end checks with coverage and mutants at both levels, the
+tile flow through placement, equivalence of the placed tile with its RTL,
+the early checks at both levels, and the project's own checks (floorplan and
+scan, stage balance, SLVT share, scan shift, latency on the netlist,
+four-state reset), each of which is also seen to fail on a bad input.
+`make signoff` takes both levels to GDS and runs the whole sign-off command
+and the own checks, flat timing and clock skew included. `make help` lists
+the other targets. Stages are redone only when the content of their inputs
+changes.
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
