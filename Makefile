@@ -35,9 +35,10 @@ TILE_SHIFT_SDC   := $(TILE_SYNTH_DIR)/nassa_tile_shift.sdc
 TILE_VIEWS_SDC   := $(TILE_SYNTH_DIR)/nassa_tile_views.sdc
 TOP_SDC          := $(TOP_SYNTH_DIR)/nassa_dsl.sdc
 TOP_SHIFT_SDC    := $(TOP_SYNTH_DIR)/nassa_dsl_shift.sdc
+TOP_VIEWS_SDC    := $(TOP_SYNTH_DIR)/nassa_dsl_views.sdc
 
 TILE_CONSTRAINTS := $(filter-out %_views.sdc,$(wildcard constraints/nassa_tile_*.sdc))
-TOP_CONSTRAINTS  := $(wildcard constraints/nassa_dsl_*.sdc)
+TOP_CONSTRAINTS  := $(filter-out %_views.sdc,$(wildcard constraints/nassa_dsl_*.sdc))
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -94,13 +95,17 @@ $(TOP_SDC): constraints/nassa_dsl_func.sdc constraints/nassa_dsl_ports.sdc
 $(TOP_SHIFT_SDC): constraints/nassa_dsl_shift.sdc constraints/nassa_dsl_ports.sdc
 	@mkdir -p $(@D)
 	$(call flatten_sdc,$<,$@)
+$(TOP_VIEWS_SDC): $(TOP_SDC) constraints/nassa_dsl_views.sdc
+	@mkdir -p $(@D)
+	awk -v flat=$(TOP_SDC) '/^source / { while ((getline line < flat) > 0) print line; next } { print }' \
+	  constraints/nassa_dsl_views.sdc > $@
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 .PHONY: synth-tile synth-top
 synth-tile: $(TILE_NETLIST) $(TILE_SHIFT_SDC) $(TILE_VIEWS_SDC)
-synth-top: $(TOP_NETLIST) $(TOP_SHIFT_SDC)
+synth-top: $(TOP_NETLIST) $(TOP_SHIFT_SDC) $(TOP_VIEWS_SDC)
 
 $(TILE_SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(TILE_RTL) $(TILE_CONSTRAINTS) $(SYNTH_TCL) tools/tools.mk,$(TILE_VTS) $(TILE_SYNTH_OPTIONS) $(TOOL_VERSIONS))
@@ -366,7 +371,7 @@ front-top:
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-top views-top
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml
 	$(MAKE) --no-print-directory check-floorplan vt-share stage-balance latency-netlist scan-shift reset-x \
 	  flat-timing clock-skew
@@ -442,4 +447,5 @@ help:
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
+	@echo "views-tile views-top   LEF and Liberty views of each routed level"
 	@echo "signoff                both levels to GDS, sign-off and own checks"

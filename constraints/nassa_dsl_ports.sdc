@@ -18,7 +18,9 @@ set fabric_inputs   [get_ports [list fabric_rst_n ahb_sel {ahb_addr[*]} {ahb_tra
 set fabric_outputs  [get_ports [list ahb_readyout {ahb_rdata[*]} ahb_resp irq "scan_out\[$fabric_chain\]"]]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports {ahb_readyout ahb_rdata[*] ahb_resp irq}]
 

@@ -13,8 +13,10 @@ Nassa-DSL Integration Notes
 Nassa-DSL is delivered as one hard macro, ``nassa_dsl``, with NUM_TILES
 copies of the hardened tile ``nassa_tile`` inside. The hand-off views are
 the GDS, the LEF abstract, Liberty timing models at SS and FF, the netlist,
-the SPEF and the SDC of both levels. The chip carries eight engines, each an
-instance of the same macro.
+the SPEF and the SDC of both levels (``make views-top`` and
+``make views-tile``). The macro's Liberty models are written without input
+drivers and with ``scan_en`` free, so they keep the scan arcs. The chip
+carries eight engines, each an instance of the same macro.
 
 2. Clocks and Resets
 ====================

@@ -18,7 +18,7 @@ TOP_FINAL_IN := $(FLOW_DIR)/top_final_setup.tcl $(FLOW_DIR)/top_final_report.tcl
   $(FLOW_DIR)/top_clock_report.tcl $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_VIEWS_IN := $(addprefix $(TOP_TILE_VIEWS)/,nassa_tile.lef nassa_tile.gds nassa_tile_slow.lib nassa_tile_fast.lib)
 
-.PHONY: cts-top grt-top route-top final-top bumps-top
+.PHONY: cts-top grt-top route-top final-top views-top bumps-top
 
 $(TOP_OUT)/stamps/cts: FLOW_ALWAYS
 	@$(call flow_stamp,$@,$(TOP_CTS_IN) $(TOP_VIEWS_IN))
@@ -83,6 +83,21 @@ $(TOP_FINAL)/nassa_dsl.gds: $(TOP_OUT)/route/nassa_dsl.odb $(TOP_OUT)/stamps/fin
 	cp $(call orfs_reports,nassa_dsl)/nassa_clock.rpt $(TOP_FINAL)/clock.rpt
 	cp $(call orfs_results,nassa_dsl)/6_final.gds $@
 	head -n 20 $(TOP_FINAL)/timing.rpt
+
+# Hand-off views of the macro: its abstract and a timing model at each
+# corner, written in a session a corner from constraints that name no input
+# driver, or every view gets the slow clock-to-output.
+TOP_VIEWS_SDC ?= $(dir $(TOP_NETLIST))nassa_dsl_views.sdc
+
+views-top: $(TOP_FINAL)/nassa_dsl.lef
+
+$(TOP_FINAL)/nassa_dsl.lef: $(TOP_FINAL)/nassa_dsl.gds $(TOP_VIEWS_SDC)
+	cp $(call orfs_results,nassa_dsl)/6_final.odb $(call orfs_results,nassa_dsl)/6_9_views.odb
+	cp $(call orfs_results,nassa_dsl)/6_final.spef $(call orfs_results,nassa_dsl)/6_9_views.spef
+	cp $(TOP_VIEWS_SDC) $(call orfs_results,nassa_dsl)/6_9_views.sdc
+	$(foreach corner,slow fast,$(call top_orfs,do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$(corner)) &&) true
+	$(foreach corner,slow fast,cp $(call orfs_results,nassa_dsl)/nassa_dsl_$(corner).lib $(TOP_FINAL)/ &&) true
+	cp $(call orfs_results,nassa_dsl)/nassa_dsl.lef $@
 
 # ------------------------------------------------------------------------------
 # Bump map
