@@ -373,8 +373,8 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml
 	$(MAKE) --no-print-directory final-top views-top
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml
-	$(MAKE) --no-print-directory check-floorplan vt-share stage-balance latency-netlist scan-shift reset-x \
-	  flat-timing clock-skew
+	$(MAKE) --no-print-directory check-floorplan check-routed-tile vt-share stage-balance latency-netlist \
+	  scan-shift reset-x flat-timing clock-skew
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -439,6 +439,7 @@ help:
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "stage-balance          worst path of each datapath stage of the tile"
+	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"
 	@echo "flat-timing            both routed levels timed as one design, SS and FF"
 	@echo "clock-skew             tile registers against their spine registers"
 	@echo "vt-share               SLVT share of the tile and of the design"

@@ -258,7 +258,7 @@ def pick_def(build, design, stages):
     return None
 
 
-def check_tile(check, build, def_path):
+def check_tile(check, build, def_path, limit=TILE_UTILIZATION):
     print("== nassa_tile")
     plan_path = build / "nassa_tile" / "flow" / "floorplan.json"
     if def_path is None:
@@ -301,7 +301,7 @@ def check_tile(check, build, def_path):
         cell_area += size[0] * size[1]
     utilization = cell_area / core_area
     check.item("every cell placed", not unplaced, f"{len(unplaced)} unplaced" if unplaced else f"{len(comps)} cells")
-    check.item("placed utilization <= 62%", utilization <= TILE_UTILIZATION,
+    check.item(f"utilization <= {100 * limit:.0f}%", utilization <= limit,
                f"{100 * utilization:.1f}% of the core ({cell_area:.0f} um2)")
 
     # pins
@@ -456,13 +456,15 @@ def main():
     parser.add_argument("--level", action="append", choices=["tile", "top"])
     parser.add_argument("--tile-def", type=Path)
     parser.add_argument("--top-def", type=Path)
+    parser.add_argument("--utilization", type=float, default=TILE_UTILIZATION,
+                        help="most cell area over core area, fill left out")
     args = parser.parse_args()
     check = Check()
     build = Path(args.build)
     for level in args.level or ["tile", "top"]:
         try:
             if level == "tile":
-                check_tile(check, build, args.tile_def)
+                check_tile(check, build, args.tile_def, args.utilization)
             else:
                 check_top(check, build, args.top_def)
         except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:

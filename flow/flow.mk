@@ -56,7 +56,8 @@ flow_stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \
 
 .PHONY: floorplan-tile place-tile dplace-tile cts-tile grt-tile route-tile final-tile \
   views-tile abstract-tile floorplan-top place-top \
-  check-floorplan check-tile-floorplan check-floorplan-faults pictures pictures-routed
+  check-floorplan check-tile-floorplan check-routed-tile check-routed-tile-fault \
+  check-floorplan-faults pictures pictures-routed
 
 FLOW_ALWAYS:
 
@@ -231,6 +232,17 @@ check-floorplan:
 
 check-tile-floorplan:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile
+
+# The routed tile is held to the same 62% as the placed one (review R2), and
+# must fail a 50% limit.
+check-routed-tile: $(TILE_FINAL)/nassa_tile.gds
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile --tile-def $(TILE_FINAL)/nassa_tile.def
+
+check-routed-tile-fault: $(TILE_FINAL)/nassa_tile.gds
+	@if $(PYTHON) $(FLOW_DIR)/check_floorplan.py --build $(BUILD_DIR) --level tile \
+	    --tile-def $(TILE_FINAL)/nassa_tile.def --utilization 0.50 > /dev/null 2>&1; then \
+	  echo "check-routed-tile-fault: a 50% limit passed"; exit 1; fi
+	@echo "check-routed-tile-fault: a 50% limit fails, as it must"
 
 # The check must fail on a tile with a moved pin, a broken chain or moved lanes.
 check-floorplan-faults:
