@@ -221,13 +221,16 @@ clock-skew-fault: $(TOP_SDC)
 # SLVT share
 # ------------------------------------------------------------------------------
 # At most 32% of the cells of the tile and of the whole design are SLVT. The
-# design's share is counted when the top is placed. A 5% limit must fail.
+# routed layouts are counted where they exist, else the placed ones, and the
+# design's share once the top is placed. A 5% limit must fail.
 TILE_PLACED_DEF := $(BUILD)/nassa_tile/place/nassa_tile.def
 TOP_PLACED_DEF  := $(BUILD)/nassa_dsl/place/nassa_dsl.def
+TILE_VT_DEF      = $(firstword $(wildcard $(BUILD)/nassa_tile/final/nassa_tile.def) $(TILE_PLACED_DEF))
+TOP_VT_DEF       = $(firstword $(wildcard $(BUILD)/nassa_dsl/final/nassa_dsl.def $(TOP_PLACED_DEF)))
 
 .PHONY: vt-share vt-share-fault
 vt-share: $(TILE_PLACED_DEF)
-	$(PYTHON) flow/check_vt.py --tile-def $(TILE_PLACED_DEF) $(if $(wildcard $(TOP_PLACED_DEF)),--top-def $(TOP_PLACED_DEF))
+	$(PYTHON) flow/check_vt.py --tile-def $(TILE_VT_DEF) $(if $(TOP_VT_DEF),--top-def $(TOP_VT_DEF))
 
 vt-share-fault: $(TILE_PLACED_DEF)
 	@if $(PYTHON) flow/check_vt.py --tile-def $(TILE_PLACED_DEF) --limit 0.05 > /dev/null; then \

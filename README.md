@@ -31,7 +31,7 @@ The sign-off command times the top against the tile's Liberty views;
 | throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
 | placed cells | about 430,000 | 422,317 at placement (12 x 34,359 + 10,009) | runs t02, d02 |
 | tile utilization | 62 % | 60.9 % routed | `make check-routed-tile`, run t05 |
-| SLVT share, tile and total | at most 32 % | 8.3 % and 8.1 % placed, 10.5 % routed tile | `make vt-share`, run t04 |
+| SLVT share, tile and total | at most 32 % | 12.8 % and 12.4 % routed (8.3 % and 8.1 % placed) | `make vt-share`, runs t05, d06 |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
 | static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t05, d06 |
 | stage balance, arithmetic stages | at least 60 % of the period | 69 to 83 % on the routed tile | `make stage-balance`, run t04 |
