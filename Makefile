@@ -369,15 +369,20 @@ front-top:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
 
 # Both levels from the committed files to GDS, the whole sign-off run of each,
-# then the project's own checks. The tile's run must end before the top's,
-# whose levels check reads it.
+# then the project's own checks with their fault cases. The tile's run must
+# end before the top's, whose levels check reads it. An open or failed
+# verdict does not stop the own checks, but fails the target at the end.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml
-	$(MAKE) --no-print-directory final-top views-top
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml
-	$(MAKE) --no-print-directory check-floorplan check-routed-tile vt-share stage-balance latency-netlist \
-	  scan-shift reset-x flat-timing clock-skew
+	@status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml || status=1; \
+	$(MAKE) --no-print-directory final-top views-top || exit 1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
+	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
+	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x \
+	  flat-timing flat-timing-fault clock-skew clock-skew-fault || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

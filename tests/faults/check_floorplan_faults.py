@@ -37,6 +37,26 @@ def lanes_moved(text):
     return faulty, "unit centroids inside their zones"
 
 
+def wide_channel(text):
+    """The last north tile moved 12 um east, opening a wider channel."""
+    found = re.findall(r"(- \\?gen_col\\?\[(\d+)\\?\]\.u_north nassa_tile \+ \w+ \( )(-?\d+)", text)
+    prefix, _, x = max(found, key=lambda item: int(item[1]))
+    return text.replace(prefix + x, prefix + str(int(x) + 12000), 1), "channels between tiles <= 10 um"
+
+
+def run_fault(build, level, text, fault, scratch):
+    faulty, item = fault(text)
+    path = Path(scratch) / f"{fault.__name__}.def"
+    path.write_text(faulty)
+    run = subprocess.run([sys.executable, str(CHECK), "--build", str(build), "--level", level,
+                          f"--{level}-def", str(path)], capture_output=True, text=True)
+    caught = run.returncode != 0 and any(
+        line.startswith("FAIL") and item in line for line in run.stdout.splitlines())
+    print(f"{'PASS' if caught else 'FAIL'}  {fault.__name__:<14} check exit {run.returncode}, "
+          f"item '{item}' {'failed' if caught else 'not failed'}")
+    return not caught
+
+
 def main():
     build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build"
     layout = next((build / "nassa_tile" / stage / "nassa_tile.def" for stage in ("dplace", "place")
@@ -48,16 +68,14 @@ def main():
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
         for fault in (moved_pin, broken_chain, lanes_moved):
-            faulty, item = fault(text)
-            path = Path(scratch) / f"{fault.__name__}.def"
-            path.write_text(faulty)
-            run = subprocess.run([sys.executable, str(CHECK), "--build", str(build), "--level", "tile",
-                                  "--tile-def", str(path)], capture_output=True, text=True)
-            caught = run.returncode != 0 and any(
-                line.startswith("FAIL") and item in line for line in run.stdout.splitlines())
-            print(f"{'PASS' if caught else 'FAIL'}  {fault.__name__:<14} check exit {run.returncode}, "
-                  f"item '{item}' {'failed' if caught else 'not failed'}")
-            failures += not caught
+            failures += run_fault(build, "tile", text, fault, scratch)
+
+        top = build / "nassa_dsl" / "place" / "nassa_dsl.def"
+        if top.exists():
+            failures += run_fault(build, "top", top.read_text(), wide_channel, scratch)
+        else:
+            print(f"FAIL  wide_channel   no placed top DEF under {build}")
+            failures += 1
     return 1 if failures else 0
 
 
