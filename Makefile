@@ -387,14 +387,17 @@ signoff:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Both syntheses run first, then three lanes side by side, each in its own
-# make so that no job server reaches the layout flow. A failed synthesis or
-# placement stops its lane, and every step that did not pass counts as failed.
+# Both syntheses and the tile's front end run first, then three lanes side by
+# side, each in its own make so that no job server reaches the layout flow.
+# The tile's mutants run alone because the sign-off command gives each
+# equivalence proof a fixed CPU time, which one proof overran on the loaded
+# machine. A failed synthesis or placement stops its lane, and every step that
+# did not pass counts as failed.
 CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
-CI_LANE_0 := synth-tile synth-top
+CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top
-CI_LANE_2 := front-tile early-top reset-x
+CI_LANE_2 := early-top reset-x
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
