@@ -321,6 +321,67 @@ def overflow_sites(index):
     return sites
 
 
+def clamp_flag_sites(index):
+    """Exponent clamped above 127 by one step, with only the clamp to flag it.
+
+    Spin 0 color 0 (real) is -2**p - 1 and every other value is 0, so at the
+    raised shift it truncates to -32769 and rounds back to -32768. Each
+    forward link and its backward partner carry the same half-spinor, so the
+    lower targets cancel.
+    """
+    sites = []
+    slots = [(axis, j) for axis in range(4) for j in range(3)]
+    for bit in range(16, 35):
+        scale = 157 - bit
+        site = nm.Site(index=index, spinor_exponent=min(scale, nm.EXPONENT_MAX),
+                       neighbor_exponents=[min(scale, nm.EXPONENT_MAX)] * nm.DIRECTIONS)
+        site.clover_exponent = scale - site.spinor_exponent
+        index += 1
+
+        # clover term gives the -1
+        site.clover[0][0][0] = (1, 0)
+        site.spinor[0][0] = (-1, 0)
+
+        # hopping terms give -2**p, pre-shifted where S is above 127
+        shift = max(0, scale - nm.EXPONENT_MAX)
+        total = 1 << (bit - 16)
+        share, extra = divmod(total, len(slots))
+        for number, (axis, j) in enumerate(slots):
+            half = (share + (number < extra)) << shift
+            for d in (2 * axis, 2 * axis + 1):
+                site.neighbors[d][0][j] = (half, 0)
+            site.links[2 * axis][0][j] = (nm.MANTISSA_MIN, 0)
+            site.links[2 * axis + 1][j][0] = (nm.MANTISSA_MIN, 0)
+
+        result = nm.compute(site)
+        widest = result.accumulators[0][0][0]
+        if widest != -(1 << bit) - 1 or raw_width(site) != (bit + 2, scale):
+            raise SystemExit(f"clamp flag site at bit {bit} missed its shape")
+        if result.exponent != nm.EXPONENT_MAX or result.mantissas[0][0][0] != nm.MANTISSA_MIN:
+            raise SystemExit(f"clamp flag site at bit {bit} is not clamped by one step")
+        sites.append(site)
+    return sites
+
+
+def narrow_sites(rng, index, count=8):
+    """Every term at one scale and no accumulator wider than 16 bits.
+
+    The mantissas are then exact (k of 0 or less), so the lowest bits of
+    every hopping product reach the result.
+    """
+    sites = []
+    while len(sites) < count:
+        exponent = rng.randint(-20, 20)
+        site = nm.Site(index=index, spinor_exponent=exponent, clover_exponent=0,
+                       neighbor_exponents=[exponent] * nm.DIRECTIONS)
+        fill_random(site, rng, spinor_bits=6, clover_bits=6, link_bits=6)
+        if raw_width(site)[0] > 16:
+            continue
+        index += 1
+        sites.append(site)
+    return sites
+
+
 # =============================================================================
 # Top commands
 # =============================================================================
@@ -415,6 +476,8 @@ def main():
     extreme_set += boundary_sites(rng, 0x000200)
     extreme_set += tie_sites(rng, 0x000300)
     extreme_set += overflow_sites(0x000400)
+    extreme_set += clamp_flag_sites(0x000500)
+    extreme_set += narrow_sites(rng, 0x000600)
 
     # every check passes before a file is written
     check_projection_sensitivity(random_set)
