@@ -56,6 +56,26 @@ Open, each listed with its figure in [signoff/pending](signoff/pending):
   At 12 tiles, chosen from the placed cell count as the requirements allow,
   the throughput scales to 125.0, so the goal stays open.
 
+Known weaknesses, none of which fails a check:
+
+- The tile's mutants reach 26 of 30 only because the sign-off command
+  proves mutant 21 equivalent, within a fixed CPU time that one CI run
+  overran on a loaded machine. CI therefore runs the tile's front end
+  alone. The four survivors were found unreachable by reasoning and by
+  simulating mutated copies, not by proof.
+- Hold margins are thin: +8.2 ps at the top (an AHB input at FF) and
+  +9.3 ps in the tile.
+- After extraction the spine registers of column 4 arrive 14 ps before its
+  tiles' registers at SS. The trunk's delay chains are trimmed at global
+  route, with aims chosen on this placement, and the trunk cost 466 more
+  hold buffers than the tree builder's tree.
+- Flat timing reads port setup 9 ps worse than the top's own report,
+  because the port budgets count from the mean clock arrival of every
+  register the timer sees, tile registers included when the design is flat.
+  It gives every tile copy the same SPEF and treats coupling as ground.
+- The top's DRC deck runs on 322 of its 1,608 windows, as the command
+  samples them.
+
 The RTL is frozen at commit ea47412, whose RTL last changed in 97365ce.
 No report of runs t04 to d06 called for an RTL change.
 After the freeze, every change under `rtl/` must name in its commit message
@@ -64,15 +84,15 @@ the report, review finding or failing test that calls for it.
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-command's front-end checks with coverage and mutants at both levels, the
-tile flow through placement, equivalence of the placed tile with its RTL,
-the early checks at both levels, and the project's own checks (floorplan and
-scan, stage balance, SLVT share, scan shift, latency on the netlist,
-four-state reset), each of which is also seen to fail on a bad input.
-`make signoff` takes both levels to GDS and runs the whole sign-off command
-and the own checks, flat timing and clock skew included. `make help` lists
-the other targets. Stages are redone only when the content of their inputs
-changes.
+command's front-end checks with coverage and mutants at both levels (the
+tile's alone, ahead of the parallel lanes), the tile flow through placement,
+equivalence of the placed tile with its RTL, the early checks at both
+levels, and the project's own checks (floorplan and scan, stage balance,
+SLVT share, scan shift, latency on the netlist, four-state reset), each of
+which is also seen to fail on a bad input. `make signoff` takes both levels
+to GDS and runs the whole sign-off command and the own checks, flat timing
+and clock skew included. `make help` lists the other targets. Stages are
+redone only when the content of their inputs changes.
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
