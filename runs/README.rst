@@ -160,6 +160,30 @@ give the figure.
      - 661.8 x 231.1 um die
      - `d06_top_trunk.rst`_
 
+   * - t06
+     - tile
+     - 859ac22
+     - SIGNOFF PASS (make signoff)
+     - +26.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 60.9 % of 9,981 um2
+     - `t06_d07_make_signoff.rst`_
+
+   * - d07
+     - top
+     - 859ac22
+     - SIGNOFF OPEN (make signoff)
+     - +16.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 661.8 x 231.1 um die
+     - `t06_d07_make_signoff.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -170,3 +194,4 @@ give the figure.
 .. _d04_top_views.rst: d04_top_views.rst
 .. _t05_d05_rebuild.rst: t05_d05_rebuild.rst
 .. _d06_top_trunk.rst: d06_top_trunk.rst
+.. _t06_d07_make_signoff.rst: t06_d07_make_signoff.rst

@@ -9,10 +9,11 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 ![Routed top, 12 tiles, M1 to M7 (run d06)](doc/images/nassa_dsl_routed.png)
 
-**Status: not signed off.** The tile has SIGNOFF PASS (runs t04 and t05).
-The top has had a whole sign-off run on its final layout (run d06), in
-which every check passed but two open items, its mutants and its throughput
-goal, so the design as a whole is not signed off.
+**Status: not signed off.** In one `make signoff` from a clean clone (runs
+t06 and d07, commit 859ac22) the tile has SIGNOFF PASS and the top SIGNOFF
+OPEN: every check of the top passed but its mutants and its throughput
+goal, the two rows of [signoff/pending](signoff/pending), so the design as
+a whole is not signed off.
 
 ## Targets and results
 
