@@ -35,7 +35,7 @@ The sign-off command times the top against the tile's Liberty views;
 | SLVT share, tile and total | at most 32 % | 12.8 % and 12.4 % routed (8.3 % and 8.1 % placed) | `make vt-share`, runs t05, d06 |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
 | static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t05, d06 |
-| stage balance, arithmetic stages | at least 60 % of the period | 69 to 83 % on the routed tile | `make stage-balance`, run t04 |
+| stage balance, arithmetic stages | at least 60 % of the period | 75.7 to 87.0 % on the placed tile at SS | `make stage-balance`, run t06 |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
 
@@ -78,7 +78,7 @@ Known weaknesses, none of which fails a check:
   samples them.
 
 The RTL is frozen at commit ea47412, whose RTL last changed in 97365ce.
-No report of runs t04 to d06 called for an RTL change.
+No report of runs t04 to d07 called for an RTL change.
 After the freeze, every change under `rtl/` must name in its commit message
 the report, review finding or failing test that calls for it.
 
