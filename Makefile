@@ -157,13 +157,42 @@ STAGE_REPORT := $(BUILD)/nassa_tile/stage_balance.txt
 
 .PHONY: stage-balance stage-balance-fault
 stage-balance: $(TILE_PLACED_ODB) $(TILE_SDC)
-	$(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) --report $(STAGE_REPORT)
+	$(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --threads $(THREADS) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) \
+	  --report $(STAGE_REPORT)
 
 stage-balance-fault: $(TILE_PLACED_ODB) $(TILE_SDC)
-	@if $(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) \
+	@if $(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --threads $(THREADS) --odb $(TILE_PLACED_ODB) --sdc $(TILE_SDC) \
 	    --report $(STAGE_REPORT).fault --floor 0.99 > /dev/null 2>&1; then \
 	  echo "stage-balance-fault: a 99% floor passed"; exit 1; fi
 	@echo "stage-balance-fault: a 99% floor fails, as it must"
+
+# The routed tile is timed with the sign-off command's extraction at SS, which
+# must be newer than the routed database. Any loaded net left without
+# parasitics fails, and so does a 99% floor.
+TILE_ROUTED_ODB      ?= $(TILE_FINAL)/nassa_tile.odb
+TILE_SIGNOFF_SPEF    ?= $(BUILD)/signoff/nassa_tile/parasitics/SS.spef
+STAGE_ROUTED_REPORT  := $(BUILD)/nassa_tile/stage_balance_routed.txt
+
+stage_balance_routed = $(PYTHON) flow/stage_balance.py --exe $(PNR_EXE) --threads $(THREADS) \
+  --odb $(TILE_ROUTED_ODB) --spef $(TILE_SIGNOFF_SPEF) --sdc $(TILE_SDC)
+
+.PHONY: stage-balance-routed stage-balance-routed-fault
+stage-balance-routed: $(TILE_SDC)
+	@test -f $(TILE_ROUTED_ODB) || { echo "stage-balance-routed: no routed tile $(TILE_ROUTED_ODB)"; exit 1; }
+	@test $(TILE_SIGNOFF_SPEF) -nt $(TILE_ROUTED_ODB) || \
+	  { echo "stage-balance-routed: $(TILE_SIGNOFF_SPEF) is missing or older than the routed tile"; exit 1; }
+	@mkdir -p $(dir $(STAGE_ROUTED_REPORT))
+	$(stage_balance_routed) --report $(STAGE_ROUTED_REPORT)
+
+stage-balance-routed-fault: $(TILE_SDC)
+	@mkdir -p $(dir $(STAGE_ROUTED_REPORT))
+	@rm -f $(STAGE_ROUTED_REPORT).fault
+	@if $(stage_balance_routed) --report $(STAGE_ROUTED_REPORT).fault --floor 0.99 > /dev/null 2>&1; then \
+	  echo "stage-balance-routed-fault: a 99% floor passed"; exit 1; fi
+	@awk '$$2 == "arithmetic" && $$4 ~ /%$$/ && $$6 == "FAIL" { found = 1 } END { exit !found }' \
+	  $(STAGE_ROUTED_REPORT).fault 2>/dev/null || \
+	  { echo "stage-balance-routed-fault: the check did not fail on the floor"; exit 1; }
+	@echo "stage-balance-routed-fault: a 99% floor fails, as it must"
 
 # ------------------------------------------------------------------------------
 # Flat timing and clock skew across the hierarchy
@@ -284,9 +313,11 @@ scan-shift-fault: $(CELL_MODELS) $(TILE_PLACED_ODB)
 # ------------------------------------------------------------------------------
 # The tile bench's workload runs on the latest tile netlist (routed when it
 # exists, else placed) and must give a latency of at most 140 cycles with no
-# spread. The same run judged against 100 cycles must fail.
+# spread. make signoff names the routed netlist of the final stage, the one
+# in the GDS, so that it fails there rather than fall back to the placed one.
+# The same run judged against 100 cycles must fail.
 LATENCY_DIR     := $(BUILD)/nassa_tile/latency
-LATENCY_NETLIST  = $(firstword $(wildcard $(BUILD)/nassa_tile/final/nassa_tile.v) $(TILE_SCAN_NET))
+LATENCY_NETLIST  = $(firstword $(wildcard $(TILE_FINAL)/nassa_tile.v) $(TILE_SCAN_NET))
 LATENCY_MAX     ?= 140
 
 define latency_judge
@@ -300,6 +331,7 @@ endef
 
 .PHONY: latency-netlist latency-netlist-fault
 latency-netlist: $(CELL_MODELS) $(TILE_PLACED_ODB)
+	@test -f "$(LATENCY_NETLIST)" || { echo "latency: no netlist $(LATENCY_NETLIST)"; exit 1; }
 	@mkdir -p $(LATENCY_DIR)
 	$(call sim4_cmd,tile_tb,$(LATENCY_NETLIST) tb/tile_tb.sv,$(CELL_MODELS),+test=workload +period_ns=0.889) > $(LATENCY_DIR)/workload.log 2>&1 || true
 	$(call latency_judge,$(LATENCY_DIR)/workload.log,$(LATENCY_MAX))
@@ -370,8 +402,9 @@ front-top:
 
 # Both levels from the committed files to GDS, the whole sign-off run of each,
 # then the project's own checks with their fault cases. The tile's run must
-# end before the top's, whose levels check reads it. An open or failed
-# verdict does not stop the own checks, but fails the target at the end.
+# end before the top's, whose levels check reads it, and before the routed
+# stage balance, which reads its extraction. An open or failed verdict does
+# not stop the own checks, but fails the target at the end.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	@status=0; \
@@ -380,8 +413,10 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
+	  stage-balance-routed stage-balance-routed-fault \
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x \
-	  flat-timing flat-timing-fault clock-skew clock-skew-fault || status=1; \
+	  flat-timing flat-timing-fault clock-skew clock-skew-fault \
+	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -449,7 +484,8 @@ help:
 	@echo "synth-tile synth-top   synthesis of each level"
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
-	@echo "stage-balance          worst path of each datapath stage of the tile"
+	@echo "stage-balance          worst path of each datapath stage of the placed tile"
+	@echo "stage-balance-routed   the same on the routed tile, sign-off extraction at SS"
 	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"
 	@echo "flat-timing            both routed levels timed as one design, SS and FF"
 	@echo "clock-skew             tile registers against their spine registers"

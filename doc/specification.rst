@@ -265,6 +265,58 @@ limit of 140. The tile's own ``rst_n`` must be low for at least 2 cycles,
 and the tile accepts its first header in the second cycle after it is
 released.
 
+4.6 Stage balance
+-----------------
+
+The delay of a datapath stage is that of its worst path at SS with 5% OCV,
+from the output of the launching register to the data input of the
+capturing register. Every arithmetic stage must take at least 60% of the
+period. The operand fetch, a select into the operand registers, and the
+single-cycle accumulator loop are not held to this floor.
+
+The worst path of every stage of the routed tile of run t06 is given in the
+table below, timed with the built clock tree and the sign-off extraction at
+SS. The arithmetic stages take 70.8% to 81.9% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Worst path
+     - Delay (ps)
+     - Share
+   * - ``align_project``
+     - input and alignment registers to operand buffers
+     - ``u_input.beat_data[10]`` to ``u_operands.g_direction[1].g_half[2].stored[15]``
+     - 636.3
+     - 71.6%
+   * - ``operand_fetch``
+     - operand buffers to operand registers
+     - ``u_operands.g_site[0].stored[31]`` to ``u_operands.operand_imag[7]``
+     - 468.9
+     - 52.7%
+   * - ``multiply``
+     - operand registers to lane products
+     - ``u_operands.entry_real[12]`` to ``g_lane[0].u_lane.imag_sum[24]``
+     - 727.9
+     - 81.9%
+   * - ``accumulate``
+     - lane products and accumulators to accumulators
+     - ``u_accumulators.g_bank[1].g_color[1].g_spin[3].stored[57]`` to ``u_accumulators.g_bank[1].g_color[2].g_spin[3].stored[79]``
+     - 600.5
+     - 67.6%
+   * - ``max_find``
+     - accumulators to renormalizer shift count
+     - ``u_accumulators.g_bank[1].g_color[1].g_spin[2].stored[39]`` to ``u_renormalizer.shift[0]``
+     - 629.0
+     - 70.8%
+   * - ``normalize``
+     - renormalizer shift count and accumulators to results
+     - ``u_renormalizer.shift[5]`` to ``u_renormalizer.result_increment[1]``
+     - 697.3
+     - 78.4%
+
 5. Top
 ======
 

@@ -7,6 +7,7 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clocks $::env(NASSA_SCAN_CLOCKS)
 set first_chain $::env(NASSA_SCAN_FIRST_CHAIN)
+source $::env(NASSA_FLOW_DIR)/scan_common.tcl
 
 # Clock of a flop, traced back through buffers, inverters and clock gates
 proc nassa_clock_of { inst } {
@@ -82,55 +83,6 @@ proc nassa_first_stage { inst clock } {
     }
   }
   return 0
-}
-
-# Cells left without a reader after rewiring a scan port are removed.
-proc nassa_sweep { insts } {
-  while { [llength $insts] > 0 } {
-    set next {}
-    foreach inst $insts {
-      if { [catch { $inst getName }] } {
-        continue
-      }
-      set used 0
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net == "NULL" || [$iterm isSpecial] } {
-          continue
-        }
-        if { [$iterm isOutputSignal] } {
-          if { [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
-            set used 1
-          }
-        } elseif { [$iterm isInputSignal] } {
-          lappend inputs $net
-        }
-      }
-      if { $used || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      foreach net $inputs {
-        foreach iterm [$net getITerms] {
-          if { [$iterm isOutputSignal] && [$iterm getInst] != $inst } {
-            lappend next [$iterm getInst]
-          }
-        }
-      }
-      odb::dbInst_destroy $inst
-    }
-    set insts [lsort -unique $next]
-  }
-}
-
-proc nassa_output_net { inst name } {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if { $net == "NULL" } {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
 }
 
 proc nassa_place { inst x y } {

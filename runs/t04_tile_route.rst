@@ -78,9 +78,15 @@ power (workload)            14.4 mW
 
 The stage-balance report on the routed tile, with placement estimates of
 the wires, puts every arithmetic stage between 69% and 83% of the period.
-The hold margin of 9.3 ps at FF is thin for flat timing at the top, where
-the machine notes lead to expect 4 to 6 ps less. Equivalence of the routed
-netlist rests on the sign-off's equiv and rtl checks, which passed.
+The hold margin of 9.3 ps at FF is thin. The flow repairs hold until every
+path has 10 ps of slack after the 8 ps hold uncertainty
+(``HOLD_SLACK_MARGIN``), on wires estimated from the global route, and the
+extracted wires took about 1 ps of that margin. Run t06, which rebuilt this
+layout with the same figures, reports +10.3 ps at FF after global routing
+and +9.2 ps in its final report. Hold through the tile's ports also depends
+on the top's wires and clock tree, so it was left to flat timing at the top,
+which gave +8.1 ps at FF (run d06). Equivalence of the routed netlist rests
+on the sign-off's equiv and rtl checks, which passed.
 
 4. Second Whole Run
 ===================

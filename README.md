@@ -27,7 +27,7 @@ The sign-off command times the top against the tile's Liberty views;
 | compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +16.6 ps, flat +8.6 ps | runs t05, d06 |
 | hold at SS and FF | met | tile +9.3 ps, top +8.2 ps, flat +8.1 ps | runs t05, d06 |
 | tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 14.0 ps at SS, 3.6 ps at FF, worst column | `make clock-skew`, run d06 |
-| tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the stitched netlist | tile bench, `make latency-netlist` |
+| tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the routed netlist | tile bench, `make latency-netlist`, run t06 |
 | site interval per tile | at most 108 cycles | 108 | tile and top benches |
 | throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
 | placed cells | about 430,000 | 422,317 at placement (12 x 34,359 + 10,009) | runs t02, d02 |
@@ -35,7 +35,7 @@ The sign-off command times the top against the tile's Liberty views;
 | SLVT share, tile and total | at most 32 % | 12.8 % and 12.4 % routed (8.3 % and 8.1 % placed) | `make vt-share`, runs t05, d06 |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
 | static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t05, d06 |
-| stage balance, arithmetic stages | at least 60 % of the period | 75.7 to 87.0 % on the placed tile at SS | `make stage-balance`, run t06 |
+| stage balance, arithmetic stages | at least 60 % of the period | 70.8 to 81.9 % on the routed tile at SS (75.7 to 87.0 % placed) | `make stage-balance-routed`, `make stage-balance`, run t06 |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
 
@@ -91,9 +91,10 @@ equivalence of the placed tile with its RTL, the early checks at both
 levels, and the project's own checks (floorplan and scan, stage balance,
 SLVT share, scan shift, latency on the netlist, four-state reset), each of
 which is also seen to fail on a bad input. `make signoff` takes both levels
-to GDS and runs the whole sign-off command and the own checks, flat timing
-and clock skew included. `make help` lists the other targets. Stages are
-redone only when the content of their inputs changes.
+to GDS and runs the whole sign-off command and the own checks, with flat
+timing, clock skew, the routed stage balance and latency on the routed
+netlist. `make help` lists the other targets. Stages are redone only when
+the content of their inputs changes.
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
