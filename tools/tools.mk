@@ -96,3 +96,15 @@ cell_models_cmd = $(SYNTH) models $(addprefix --lib ,$(filter-out %FAKE.lib,$(ca
 
 # $(call sim4_cmd,TOP,FILES,MODELS,PLUSARGS): run in four states, print the log
 sim4_cmd = $(SIM) sim $(2) $(addprefix -v ,$(3) $(ICG_MODEL)) --top $(1) $(4)
+
+# ------------------------------------------------------------------------------
+# Two-state simulation from a random state
+# ------------------------------------------------------------------------------
+# Every register of PART starts from a state drawn from SEED, and the bench
+# draws a new one through STATE_REDRAW (tools/sim/state_redraw.svh). Redrawing
+# needs the part's delays and specify blocks dropped.
+SIM_INCLUDE = tools/sim
+
+# $(call sim_random_cmd,TOP,FILES,PART,SEED,PLUSARGS)
+sim_random_cmd = $(SIM) sim $(2) -v $(ICG_MODEL) +incdir+$(SIM_INCLUDE) --top $(1) --threads 1 \
+  --seed $(4) --two-state=random:$(4) --two-state-module $(3) --two-state-untimed $(5)
