@@ -376,6 +376,45 @@ reset-x-fault:
 	@echo "reset-x-fault: the check fails without the compute reset, as it must"
 
 # ------------------------------------------------------------------------------
+# Reset stepping across the clock crossings
+# ------------------------------------------------------------------------------
+# rst_n, fabric_rst_n and both together, each at its minimum length, are
+# stepped through every cycle of a configuration write and its answer and of
+# one round of the status copy, a few cycles either side, with every run
+# started from a random register state. Each seed gives another fabric clock
+# phase. Each RTL copy with a reset bug must fail the run for its own reason.
+RESET_STEP_DIR   := $(BUILD)/reset_step
+RESET_STEP_TB    := tests/reset_step/reset_step_tb.sv
+RESET_STEP_SEEDS ?= 1 2
+RESET_STEP_BUGS  := stale_answer fabric_clear
+
+.PHONY: reset-step reset-step-fault
+reset-step:
+	@mkdir -p $(RESET_STEP_DIR)
+	@for seed in $(RESET_STEP_SEEDS); do \
+	  log=$(RESET_STEP_DIR)/seed_$$seed.log; \
+	  $(call sim_random_cmd,reset_step_tb,$(TOP_RTL) $(RESET_STEP_TB),nassa_dsl,$$seed,+seed=$$seed) > $$log 2>&1 || true; \
+	  grep "^sweep\|^FIGURE" $$log || true; \
+	  grep -q "RESET STEP PASS" $$log || { grep "^FAIL\|RESET STEP" $$log | head -20 || tail -5 $$log; exit 1; }; \
+	  grep "RESET STEP PASS" $$log; \
+	done
+
+reset-step-fault:
+	@mkdir -p $(RESET_STEP_DIR)
+	@for bug in $(RESET_STEP_BUGS); do \
+	  copy=$(RESET_STEP_DIR)/$$bug; \
+	  rm -rf $$copy; \
+	  $(PYTHON) tests/reset_step/break_reset.py $(TOP_DESIGN) $$copy --bug $$bug || exit 1; \
+	  $(call sim_random_cmd,reset_step_tb,$(addprefix $$copy/,$(TOP_RTL)) $(RESET_STEP_TB),nassa_dsl,1,+seed=1) \
+	    > $$copy.log 2>&1 || true; \
+	  grep -q "RESET STEP FAIL" $$copy.log || { echo "reset-step-fault: $$bug passed"; exit 1; }; \
+	  grep "^FAIL" $$copy.log > $$copy.failures || true; \
+	  grep -qF -f $$copy/reason.txt $$copy.failures || \
+	    { echo "reset-step-fault: $$bug did not fail on '$$(cat $$copy/reason.txt)'"; exit 1; }; \
+	  echo "reset-step-fault: $$bug fails on '$$(cat $$copy/reason.txt)', as it must: $$(grep 'RESET STEP FAIL' $$copy.log)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
@@ -414,7 +453,7 @@ signoff:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
-	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x \
+	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x reset-step reset-step-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
@@ -432,7 +471,7 @@ CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top
-CI_LANE_2 := early-top reset-x
+CI_LANE_2 := early-top reset-x reset-step reset-step-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
@@ -473,7 +512,7 @@ ci-lane-%:
 # Everything from committed files
 # ------------------------------------------------------------------------------
 .PHONY: all
-all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share scan-shift latency-netlist early front reset-x
+all: synth-tile synth-top place-tile equiv-tile stage-balance vt-share scan-shift latency-netlist early front reset-x reset-step
 
 # ------------------------------------------------------------------------------
 # Help
@@ -484,6 +523,7 @@ help:
 	@echo "synth-tile synth-top   synthesis of each level"
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
+	@echo "reset-step             resets stepped through the crossings, RTL"
 	@echo "stage-balance          worst path of each datapath stage of the placed tile"
 	@echo "stage-balance-routed   the same on the routed tile, sign-off extraction at SS"
 	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"

@@ -201,3 +201,83 @@ stays set. ``irq`` is the AND of IRQ_STATUS and IRQ_ENABLE.
 
 The counters wrap at ``2**32``. They count in the ``clk`` domain and are
 cleared by the compute reset alone.
+
+8. Resets
+=========
+
+The reset structure and the minimum lengths of ``rst_n`` and ``fabric_rst_n``
+are given in the Nassa-DSL Design Specification, section 6. This section
+gives what the AHB-Lite slave answers around a reset. Its figures hold at the
+nominal clock periods and NUM_TILES = 12.
+
+8.1 Start
+---------
+
+From any register state, both resets at their minimum lengths, together or
+one after the other in either order, bring every register of section 7 to
+its reset value. The first access after the later reset follows the rules
+of 8.2 and 8.3.
+
+8.2 Fabric reset
+----------------
+
+From the second cycle of the fabric reset to its end, ``ahb_readyout`` is 1
+and ``ahb_resp`` is OKAY. A transfer in its address or data phase when the
+reset is first sampled is abandoned and gets no answer. A configuration
+write abandoned this way is applied whole or not at all, depending on
+whether its request reached the ``clk`` domain before the reset. It is never
+applied after
+``fabric_rst_n`` rises, nor when the engine would have rejected it, so the
+register afterwards holds either its previous or the written value. The
+fabric reset changes no configuration register and does not stop the
+engine.
+
+The slave takes an address phase in the first cycle after the reset, while
+the crossings settle for three cycles. A configuration write in that cycle
+waits up to three wait states longer than usual. A read of a register held
+as a copy (CONTROL, LATTICE, CREDIT, STATUS and the counters) waits for the
+first copy after the reset, for at most 8 wait states, and STATUS then shows
+no write pending.
+
+8.3 Compute reset
+-----------------
+
+The fabric domain sees the compute reset from at most 5 cycles of ``clk``
+plus 2 cycles of ``fabric_clk`` after ``rst_n`` falls. After ``rst_n``
+rises, the compute logic stays in reset for 22 + NUM_TILES/2 cycles of
+``clk`` (synchronizer, flush and the tiles' reset path), and the fabric
+domain sees its release one to two cycles of ``fabric_clk`` later. At 12
+tiles, a configuration write whose address phase ends within 27 cycles of
+``clk`` plus one cycle of ``fabric_clk`` after ``rst_n`` rises is answered
+ERROR, and one whose address phase ends more than 28 cycles of ``clk`` plus
+two cycles of ``fabric_clk`` after it is handled as usual.
+
+While the fabric domain sees the compute reset, registers held as a copy
+read their reset values and every configuration write is answered ERROR. A
+write still waiting for its answer when the fabric domain first sees the
+reset is answered ERROR at once, the two-cycle response beginning in the
+next cycle. A write answered OKAY has been applied, but the compute reset
+clears every configuration register, so after it they read their reset
+values whatever answer the cut write got. A cut write is never applied after
+``rst_n`` rises.
+
+8.4 Outcome of a cut write
+--------------------------
+
+A write is cut when a reset starts between its address phase and its
+answer. The outcomes of a cut configuration write to an idle engine are
+listed below. With the engine busy, a cut write is never applied and any
+answer it gets is ERROR.
+
+==================================  ====================  ==========================
+Reset that cuts the write           Answer                Register afterwards
+==================================  ====================  ==========================
+``fabric_rst_n``                    none                  previous or written value
+``rst_n``, seen before the answer   ERROR                 reset value
+``rst_n``, seen after the answer    OKAY                  reset value
+both                                none                  reset value
+==================================  ====================  ==========================
+
+A configuration write that no reset meets is answered OKAY after at most 10
+wait states, or ERROR with the first cycle of the response after at most 10
+wait states. A read is answered within 8 wait states.

@@ -505,3 +505,54 @@ simulation.
 The RTL is frozen at commit ea47412 (RTL last changed in 97365ce). After the
 freeze, every RTL change must name in its commit message the report, review
 finding or failing test that calls for it.
+
+12.1 Reset Stepping
+-------------------
+
+The reset-stepping bench (``tests/reset_step``, run by ``make reset-step``)
+checks the reset rules of the Nassa-DSL Interface Specification, section 8,
+on the RTL. Every run starts from a random register state, drawn anew with
+both clocks stopped, and applies both resets at their minimum lengths,
+together or one after the other in either order. It then writes LATTICE,
+makes the engine busy in half of the runs with a site request that is never
+taken, and starts ``rst_n``, ``fabric_rst_n`` or both together in one cycle
+of a window. The windows and steps are listed below. A reference run without
+a reset measures each window, and every run of a sweep must reach its window
+in the reference's state.
+
+==========================================  =================================  ==================================
+Window                                      ``rst_n`` alone and both           ``fabric_rst_n`` alone
+==========================================  =================================  ==================================
+configuration write, address to answer      each ``clk`` cycle, 4 either side  each ``fabric_clk`` cycle, 3 either side
+one round of the status copy                each ``clk`` cycle, 4 either side  each ``fabric_clk`` cycle, 3 either side
+==========================================  =================================  ==================================
+
+Each run checks every register after the power-on resets, the answer of the
+cut write and whether it was applied, LATTICE and STATUS after the stepped
+reset and LATTICE again once writes are taken, HREADYOUT and HRESP in and
+out of the fabric reset, a bound on every wait, an access in the first cycle
+after the reset, the rejection window of writes around ``rst_n`` and the
+length of ``site_flush``. Whether a write was applied is
+read in the ``clk`` domain through a hierarchical reference. The results of
+``make reset-step`` are given below.
+
+======  ===================  ====  ======  ==============================  ==============================
+Seed    Fabric clock phase   Runs  Result  Writes cut by fabric reset,     Writes cut by fabric reset,
+                                           applied                         dropped
+======  ===================  ====  ======  ==============================  ==============================
+1       0.663 ns             273   pass    26                              43
+2       1.276 ns             273   pass    29                              42
+======  ===================  ====  ======  ==============================  ==============================
+
+The simulator draws the random state in two states, so no register starts
+unknown. The four-state reset check stands in for unknown starts. The clock
+phases within a seed, the bench's own state and the inputs are not drawn at
+random. Only the RTL is stepped, and the counters stay at 0, so a count cut
+by a reset is left to the top testbench. ``make reset-step-fault`` runs two
+copies of the RTL with a reset bug each, a cut write that takes the stale
+answer and a write request that survives the compute reset, and passes only
+if the bench fails each on its own check. Three further changes to the
+crossings' reset logic pass the bench (no settling count, no hold of the
+status copy while the crossings settle, no block of a configuration take in
+a clear). By reasoning, none of them changes a port in a zero-delay
+simulation with resets of the minimum length.
