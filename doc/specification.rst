@@ -403,20 +403,31 @@ buffers included, so the design places 422,317 cells.
 8.1 Tile
 --------
 
-The tile's core is the synthesized cell area times 1.24 (scan swap, repair,
-hold buffers and taps), divided by the 62% utilization target, at a height
-to width ratio of 1.07. Its width is a multiple of 1.728 um, the least common
-multiple of the placement site and the M5 and M7 pitches, and its height an
-even number of 0.27 um rows, so that every tile pin lands on a track of the
-top and mirrored rows keep their rails. The first placed outline was
-98.496 x 103.68 um.
+The tile's core is the synthesized cell area times 1.22, the ratio of routed
+cell area (scan swap, repair, hold buffers and taps, fill and decap left out)
+to synthesized area in run t06, divided by the 62% utilization target. Its
+width follows from a height to width ratio of 1.05 and is a multiple of
+1.728 um, the least common multiple of the placement site and the M5 and M7
+pitches. Its height is the next even number of 0.27 um rows, so that every
+tile pin lands on a track of the top and mirrored rows keep their rails.
+The margins from core to die are 1.728 um at the sides and four rows at the
+north and south edges. The resulting outline is given below.
+
+=========================  ===========================
+Item                       Value
+=========================  ===========================
+synthesized cell area      4,978.4 um2
+core                       96.768 x 101.52 um (376 rows)
+die                        100.224 x 103.68 um
+die area                   10,391.2 um2
+=========================  ===========================
 
 Stream pins are on the north edge on M5, inputs on the west half and outputs
 on the east half. Clock, reset, scan and status pins are on the south edge
 on M5, with ``clk`` at the centre. The units are placed in a U that follows
-the data: input and unpacker down the west side, operand buffers and both
-lanes along the south, accumulators in the centre, renormalizer and output
-up the east side. The floorplan script sizes a zone for each unit and seeds
+the data: input and unpacker together down the west side, operand buffers
+and both lanes along the south, accumulators in the centre, renormalizer and
+output up the east side. The floorplan script sizes a zone for each unit and seeds
 the unit's cells in it before global placement.
 
 8.2 Top
@@ -424,17 +435,41 @@ the unit's cells in it before global placement.
 
 The top is two rows of NUM_TILES/2 tiles facing a central spine. North tiles
 stand in R0 and south tiles in MX, so each tile's stream edge faces its die
-edge and its control edge faces the spine. The dimensions are given below.
+edge and its control edge faces the spine. The regions between and around
+the tiles are sized from what each holds, counted on the routed top of run
+d07 and checked on run d08. Cells are counted at a stated density. A net
+that runs along a region takes one horizontal track on M2, M4 or M6 (27.8,
+20.8 and 15.6 tracks per um), and only half of them are counted, the share
+that the global router is given. The row cutter removes the four rows
+nearest a tile (the 1 um halo rounded up to rows), and in a strip of seven
+rows it kept none. The sizes are derived below.
 
-==============================  ================
-Item                            Value
-==============================  ================
-channel between tiles           5.184 um
-spine height                    12.42 um
-port buffer strip               4.05 um
-west control region             31.104 um
-die at 12 tiles (run d02)       661.824 x 231.12 um
-==============================  ================
+===================  ==================================  ===================================  ===================
+Region               Contents (run d07)                  Rule                                 Size
+===================  ==================================  ===================================  ===================
+port buffer strip    200 um2 of port and hold buffers    4 rows under the halo and 3 rows     2.16 um (8 rows)
+                     along each stream edge              at 50%, and 8 rows since 7 kept
+                                                         none
+spine                153 nets crossing its west end,     two 1 um halos and the crossing      7.02 um (26 rows)
+                     212 um2 of link registers, clock    nets on half of 64 tracks per um
+                     taps and delay chains               (4.8 um), the cells take 0.7 um
+                                                         at 50%
+west control region  1,250 um2 of cells, 220 pins on     cells at 40% over 214 um of height   15.552 um (9 x 1.728)
+                     M4, 59 request pins on M5           (14.6 um) and the halo, the pins
+                                                         take 10.6 um of the west edge and
+                                                         2.8 um of each of the others
+channel              tap cells                           three lattice steps, at most 10 um   5.184 um
+east margin          tap cells                           the halo on the lattice              1.728 um
+===================  ==================================  ===================================  ===================
+
+The clock trunk's repeaters (BUFx12f) and delay chains stand in the spine's
+rows, and its feed runs along the spine's centre on double-spaced wires,
+within the 5 um between the halos. At 12 tiles the die is 644.544 x 218.7 um
+(140,962 um2). In run d08, 224 nets cross the spine just east of the control
+region, half of its 449 horizontal tracks, and the global router's tightest
+gcell there is 95% full, so the spine has no spare height. The old outline,
+with a 31.104 um control region, a 12.42 um spine and 4.05 um strips, was
+661.824 x 231.12 um (152,959 um2).
 
 The control region holds the register file, the crossings, the command
 queue, the sequencer and the credits. The AHB-Lite, command, clock, reset and

@@ -12,7 +12,7 @@ from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
 sys.path.insert(0, str(FLOW))
-from floorplan import LATTICE, ROW, TILE_UTILIZATION, TILE_GROWTH  # noqa: E402
+from floorplan import LATTICE, ROW, TILE_UTILIZATION, TILE_GROWTH, UNITS  # noqa: E402
 
 ASAP7_LEF = Path("/opt/orfs/flow/platforms/asap7/lef")
 TILE_CHAINS = 4
@@ -341,7 +341,7 @@ def check_tile(check, build, def_path, limit=TILE_UTILIZATION):
     # unit zones
     outside = []
     for unit, box in plan.get("zones", {}).items():
-        patterns = {"lanes": ("u_lane", "g_lane")}.get(unit, (f"u_{unit}",))
+        patterns = tuple(p.rstrip("*") for p in UNITS.get(unit, [f"u_{unit}*"]))
         members = [c for n, c in comps.items() if n.startswith(patterns) and c["x"] is not None]
         if not members:
             outside.append(f"{unit} (no cells)")

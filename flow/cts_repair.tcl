@@ -10,8 +10,14 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# repair
-repair_timing_helper
+# The platform bars the hold buffers (HB1xp67 to HB4xp67) with its weak cells.
+# They give a hold repair its delay in less area than chains of BUFx2, so they
+# are free for hold repair alone.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -29,8 +29,8 @@ DBU = 1000
 # ------------------------------------------------------------------------------
 
 TILE_UTILIZATION = 0.62
-TILE_GROWTH = 1.24                 # scan swap, repair, hold buffers and taps over the netlist
-TILE_ASPECT = 1.07                 # height over width
+TILE_GROWTH = 1.22                 # routed cell area over the netlist, run t06
+TILE_ASPECT = 1.05                 # height over width
 TILE_MARGIN_X = LATTICE            # die edge to core
 TILE_MARGIN_Y = 4 * ROW
 TILE_SOUTH_PIN_STEP = 20 * M5_PITCH
@@ -42,8 +42,7 @@ TILE_SOUTH_EAST = ["tile_done", "tile_saturated", "scan_out*"]
 TILE_SOUTH_CENTER = ["clk"]
 
 UNITS = {
-    "input":        ["u_input*"],
-    "unpack":       ["u_unpack*"],
+    "front":        ["u_input*", "u_unpack*"],
     "operands":     ["u_operands*"],
     "lanes":        ["u_lane*", "g_lane*"],
     "accumulators": ["u_accumulators*"],
@@ -57,12 +56,13 @@ ZONE_SLACK = 1.0                   # zone area over the members' share of the co
 # Top plan
 # ------------------------------------------------------------------------------
 
-TOP_CONTROL_WIDTH = 30.0
-TOP_SPINE_HEIGHT = 12.0
-TOP_CHANNEL = 3 * LATTICE          # 5.184 um between tiles
-TOP_STRIP = 4.0                    # port buffers between tile and die edge
-TOP_EAST_MARGIN = 2 * LATTICE
+# Each size is derived in the specification from what the region holds
 TOP_MACRO_HALO = 1.0
+TOP_CONTROL_WIDTH = 9 * LATTICE    # 15.552 um, control cells at 40% plus the halo
+TOP_SPINE_HEIGHT = 7.0             # crossing nets at half the tracks, plus two halos
+TOP_CHANNEL = 3 * LATTICE          # 5.184 um between tiles
+TOP_STRIP = 8 * ROW                # 2.16 um, rows cut by the halo plus buffer rows
+TOP_EAST_MARGIN = LATTICE
 
 TOP_WEST = ["clk", "rst_n", "fabric_clk", "fabric_rst_n", "ahb_*", "irq",
             "cmd_*", "scan_*"]
@@ -318,7 +318,7 @@ def tile_zones(core, shares):
 
     band = min(0.45, max(0.15, share("operands", "lanes") * ZONE_SLACK)) * height
     upper = height - band
-    west = min(0.35, max(0.22, share("input", "unpack") * area * ZONE_SLACK / upper / width)) * width
+    west = min(0.35, max(0.22, share("front") * area * ZONE_SLACK / upper / width)) * width
     east = min(0.35, max(0.22, share("renormalizer", "output") * area * ZONE_SLACK / upper / width)) * width
     band_top = snap(y0 + band, ROW)
     west_edge = snap(x0 + west, SITE)
@@ -333,9 +333,9 @@ def tile_zones(core, shares):
         cut = snap(cut, ROW if axis == "y" else SITE)
         return cut
 
-    cut = split("unpack", "input", band_top, y1, "y")
-    zones["unpack"] = (x0, band_top, west_edge, cut)
-    zones["input"] = (x0, cut, west_edge, y1)
+    # The unpacker sits against the input logic under the stream pins, so the
+    # two share the west column rather than splitting it by area.
+    zones["front"] = (x0, band_top, west_edge, y1)
     cut = split("renormalizer", "output", band_top, y1, "y")
     zones["renormalizer"] = (east_edge, band_top, x1, cut)
     zones["output"] = (east_edge, cut, x1, y1)

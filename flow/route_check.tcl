@@ -1,14 +1,33 @@
 # ==============================================================================
-# route_check.tcl : shift hold, slew margin and a fresh global route
+# route_check.tcl : repair on global-route parasitics, fresh route
 # ==============================================================================
 
-# The flow times the functional mode, where scan_en is held low, so the paths
-# from scan_in to the chain heads get their hold repair here in shift mode.
+# Functional repair on global-route parasitics, in place of the stock one,
+# so that hold repair can use the hold buffers (see cts_repair.tcl)
 set ::clock_tree_built 1
+source $::env(NASSA_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The functional mode holds scan_en low, so the paths from scan_in to the
+# chain heads get their hold repair here in shift mode.
 source $::env(NASSA_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
 
 # Case analysis leaves the scan_en tree without slews in either mode, and its
 # extracted slews came out 4% over the slow corner's limit, so the design

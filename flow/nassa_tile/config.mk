@@ -69,6 +69,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(NASSA_FLOW)/route_setup.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(NASSA_FLOW)/route_check.tcl
 
 # ------------------------------------------------------------------------------
