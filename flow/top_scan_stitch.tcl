@@ -233,4 +233,36 @@ foreach bterm [$block getBTerms] {
   $port_buffer setDoNotTouch 1
   incr buffered
 }
-puts "scan stitch: [join $lengths {, }] flops, $buffered scan input buffers"
+# scan output buffers
+# Port buffering passes over outputs that case analysis holds constant, as it
+# does the gated scan outputs in the functional mode, so each scan output that
+# is not driven by a buffer gets one beside its driver.
+set buffered_outputs 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> k] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "" || [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set driven_net [odb::dbNet_create $block "scan_out${k}_unbuffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $driven_net
+  }
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_out${k}_buf"]
+  [$port_buffer findITerm A] connect $driven_net
+  [$port_buffer findITerm Y] connect $net
+  nassa_place $port_buffer $x $y
+  $port_buffer setDoNotTouch 1
+  incr buffered_outputs
+}
+puts "scan stitch: [join $lengths {, }] flops, $buffered scan input buffers, $buffered_outputs scan output buffers"
