@@ -42,6 +42,7 @@ TOP_CONSTRAINTS  := $(filter-out %_views.sdc,$(wildcard constraints/nassa_dsl_*.
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # Layout flow inputs follow the synthesis results
 $(BUILD)/nassa_tile/stamps/floorplan: | $(TILE_NETLIST) $(TILE_SDC)
@@ -454,7 +455,7 @@ signoff:
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x reset-step reset-step-fault \
-	  flat-timing flat-timing-fault clock-skew clock-skew-fault \
+	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
 
@@ -536,4 +537,5 @@ help:
 	@echo "front                  sign-off's front end on both levels"
 	@echo "ci                     every CI step, counted"
 	@echo "views-tile views-top   LEF and Liberty views of each routed level"
+	@echo "handoff                hand-off files of both routed levels, checked"
 	@echo "signoff                both levels to GDS, sign-off and own checks"

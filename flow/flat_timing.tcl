@@ -60,20 +60,7 @@ foreach block $blocks {
 
 # A driver without loads has no wire in the layout, so no SPEF names its net.
 # Such drivers are counted apart from the loaded ones.
-proc load_count { pin } {
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net == "" } {
-    return 0
-  }
-  set driver [get_full_name $pin]
-  set count [llength [get_ports -quiet -of_objects $net]]
-  foreach other [get_pins -quiet -of_objects $net] {
-    if { [get_full_name $other] != $driver } {
-      incr count
-    }
-  }
-  return $count
-}
+source [file join [file dirname [info script]] timing_common.tcl]
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set kind ""
