@@ -28,7 +28,9 @@ export ADDITIONAL_LEFS  += $(NASSA_TILE)/nassa_tile.lef
 export ADDITIONAL_GDS   += $(wildcard $(NASSA_TILE)/nassa_tile.gds)
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(NASSA_TILE)/nassa_tile_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(NASSA_TILE)/nassa_tile_fast.lib
-export HOLD_SLACK_MARGIN = 10
+# Detailed routing took 3 to 4 ps of hold from the input ports' paths, so the
+# top repairs to 14 ps to end near 10.
+export HOLD_SLACK_MARGIN = 14
 export NUM_CORES         = 6
 export OR_SEED           = 1
 
