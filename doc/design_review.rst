@@ -66,16 +66,17 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
      - Each leaf drives the tile pins directly and the spine registers
        through a delay matched to the tile's insertion.
      - ``make flat-timing``: hold at FF from the spine to every tile
-       ``rst_n`` +57.2 ps worst, flat (run d06); ``make clock-skew``: tile
-       and spine registers of each column within 14.0 ps of one mean
-       arrival at SS and 3.6 ps at FF, against 27 ps (run d06)
+       ``rst_n`` +98.0 ps worst, flat (run d08); ``make clock-skew``: tile
+       and spine registers of each column within 8.4 ps of one mean
+       arrival at SS and 5.1 ps at FF, against 27 ps (run d08)
    * - R6
      - Through a two-flop synchronizer the AHB slave leaves reset one edge
        late and loses a write issued in the first cycle after reset.
      - serious
      - ``fabric_rst_n`` is synchronous to ``fabric_clk`` and used directly
        by the slave.
-     - ``top test=fabric_reset``
+     - ``top test=fabric_reset``; ``make reset-step`` (an access in the
+       first cycle after every stepped reset)
    * - R7
      - A missing input beat gating only the lane registers lets the
        accumulators add the held product again.

@@ -57,7 +57,7 @@ flow_stamp = mkdir -p $(dir $(1)) && cat $(2) | sha256sum > $(1).new && \
 .PHONY: floorplan-tile place-tile dplace-tile cts-tile grt-tile route-tile final-tile \
   views-tile abstract-tile floorplan-top place-top \
   check-floorplan check-tile-floorplan check-routed-tile check-routed-tile-fault \
-  check-floorplan-faults pictures pictures-routed
+  check-floorplan-faults pictures pictures-routed pictures-congestion
 
 FLOW_ALWAYS:
 
@@ -261,6 +261,25 @@ $(IMAGE_DIR)/nassa_tile_routed.png: $(TILE_FINAL)/nassa_tile.gds $(FLOW_DIR)/gds
 $(IMAGE_DIR)/nassa_dsl_routed.png: $(TOP_OUT)/final/nassa_dsl.gds $(FLOW_DIR)/gds_picture.py
 	mkdir -p $(IMAGE_DIR)
 	$(PYTHON) $(FLOW_DIR)/gds_picture.py $< $@ --width 1600 --top-metal M7
+
+# Congestion maps read the guides of the last global route of each level,
+# with the tracks and tiles of the same stage's DEF.
+pictures-congestion: $(IMAGE_DIR)/nassa_tile_congestion.png $(IMAGE_DIR)/nassa_dsl_congestion.png
+
+TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(IMAGE_DIR)/nassa_tile_congestion.png: $(TILE_OUT)/grt/nassa_tile.odb $(FLOW_DIR)/congestion_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/congestion_picture.py $(call orfs_results,nassa_tile)/route.guide \
+	  $(TILE_OUT)/grt/nassa_tile.def $@ --tech-lef $(TECH_LEF) --layers M2,M3,M4,M5,M6 \
+	  --name nassa_tile --width 800
+
+$(IMAGE_DIR)/nassa_dsl_congestion.png: $(TOP_OUT)/grt/nassa_dsl.odb $(FLOW_DIR)/congestion_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/congestion_picture.py $(call orfs_results,nassa_dsl)/route.guide \
+	  $(TOP_OUT)/grt/nassa_dsl.def $@ --tech-lef $(TECH_LEF) --layers M2,M3,M4,M5,M6,M7 \
+	  --macro nassa_tile --macro-lef $(TOP_TILE_VIEWS)/nassa_tile.lef \
+	  --name nassa_dsl --width 1600
 
 $(IMAGE_DIR)/nassa_tile_placed.png: $(TILE_OUT)/dplace/nassa_tile.odb $(FLOW_DIR)/picture.py
 	mkdir -p $(IMAGE_DIR)

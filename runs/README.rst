@@ -184,6 +184,42 @@ give the figure.
      - 661.8 x 231.1 um die
      - `t06_d07_make_signoff.rst`_
 
+   * - t07
+     - tile
+     - 1f25e72
+     - sign-off (whole, SIGNOFF FAIL on a stale pending row)
+     - +20.2
+     - 0
+     - +8.7
+     - 2 tracks
+     - 0
+     - 61.6 % of 9,824 um2
+     - `t07_d08_outline.rst`_
+
+   * - d08 trial
+     - top
+     - before 333ce15
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - 128,555 tracks
+     - -
+     - 644.5 x 218.2 um die
+     - `t07_d08_outline.rst`_
+
+   * - d08
+     - top
+     - 1f25e72
+     - sign-off (whole, SIGNOFF FAIL on a stale pending row)
+     - +13.8
+     - 0
+     - +8.7
+     - 1 track
+     - 0
+     - 644.5 x 218.7 um die
+     - `t07_d08_outline.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -195,3 +231,4 @@ give the figure.
 .. _t05_d05_rebuild.rst: t05_d05_rebuild.rst
 .. _d06_top_trunk.rst: d06_top_trunk.rst
 .. _t06_d07_make_signoff.rst: t06_d07_make_signoff.rst
+.. _t07_d08_outline.rst: t07_d08_outline.rst

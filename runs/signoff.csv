@@ -1,31 +1,31 @@
 name,figure,value
 nassa_dsl,bench_site_interval_cycles,108
 nassa_dsl,bench_sites_per_us,124.98
-nassa_dsl,cell_area_um2,1762.11
-nassa_dsl,core_area_um2,152961
-nassa_dsl,die_area_um2,152961
+nassa_dsl,cell_area_um2,1763.54
+nassa_dsl,core_area_um2,140962
+nassa_dsl,die_area_um2,140962
 nassa_dsl,excepted_endpoints,852
 nassa_dsl,exceptions,8
-nassa_dsl,hold_slack_ns,0.008181
+nassa_dsl,hold_slack_ns,0.008667
 nassa_dsl,max_delays_ns,0.889
 nassa_dsl,period_ns,0.889
-nassa_dsl,power_mw,178.112
-nassa_dsl,setup_slack_ns,0.016571
+nassa_dsl,power_mw,176.966
+nassa_dsl,setup_slack_ns,0.013806
 nassa_dsl,synth_cells,6934
 nassa_dsl,timed_endpoints,12074
-nassa_dsl,wire_length_um,94937
+nassa_dsl,wire_length_um,99841.1
 nassa_tile,bench_latency_cycles,127
 nassa_tile,bench_latency_spread_cycles,0
 nassa_tile,bench_site_interval_cycles,108
-nassa_tile,cell_area_um2,6037.26
-nassa_tile,core_area_um2,9980.65
-nassa_tile,die_area_um2,10553.6
+nassa_tile,cell_area_um2,6013.58
+nassa_tile,core_area_um2,9823.89
+nassa_tile,die_area_um2,10391.2
 nassa_tile,excepted_endpoints,0
 nassa_tile,exceptions,2
-nassa_tile,hold_slack_ns,0.009299
+nassa_tile,hold_slack_ns,0.008718
 nassa_tile,period_ns,0.889
-nassa_tile,power_mw,14.4093
-nassa_tile,setup_slack_ns,0.026807
+nassa_tile,power_mw,14.3453
+nassa_tile,setup_slack_ns,0.020175
 nassa_tile,synth_cells,30576
 nassa_tile,timed_endpoints,29202
-nassa_tile,wire_length_um,313441
+nassa_tile,wire_length_um,311813
