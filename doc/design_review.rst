@@ -15,6 +15,8 @@ only the requirements and the plan. Every finding is listed below with the
 fix that the specification adopted and the test or run that covers it. A
 bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 ``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
+Item V1 was found in verification after the RTL freeze, and its fix column
+gives its disposition.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,16 @@ bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
        accepted command exclude each other. The write is answered OKAY or
        ERROR from there.
      - ``top test=config_race``
+   * - V1
+     - STATUS[2] (write pending) is 1 only while the slave holds
+       ``ahb_readyout`` at 0 for a configuration write, so no access can read
+       it as 1 and polling it tells software nothing.
+     - note
+     - The bit stays in the frozen RTL. The Nassa-DSL Interface
+       Specification, section 7.4, states that it reads 0 to every access.
+     - ``top test=ahb`` reads STATUS back to back after an applied and a
+       rejected write, and every top run checks bit 2 at 0 in every STATUS
+       read
 
 2. Open Cover
 =============

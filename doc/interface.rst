@@ -161,26 +161,82 @@ chain's input and output are ANDed with ``scan_en`` at both levels.
 7. Registers
 ============
 
-The register file is reached over AHB-Lite on ``fabric_clk``. Registers are
-32 bits wide and word aligned. Accesses of other sizes read the whole word
-and write only the bytes named by ``ahb_size`` and the address; an address
-not listed below reads 0 and ignores writes, with an OKAY response. The
-registers are listed below.
+The register file is an AHB-Lite slave on ``fabric_clk``. It decodes
+``ahb_addr[11:2]`` as a word offset, so that each of the 1,024 words of the
+4 KiB window is distinct, and it answers every transfer on its own without
+reading ``ahb_burst``, ``ahb_prot`` or ``ahb_mastlock``. Registers are 32 bits
+wide. A read returns the whole word for every ``ahb_size``. A byte or
+halfword write changes only the bytes that ``ahb_size`` and ``ahb_addr[1:0]``
+name.
 
-=======  ===============  ======  ==========  ===============================================
-Offset   Name             Access  Reset       Fields
-=======  ===============  ======  ==========  ===============================================
-0x000    ID               RO      0x4E445331  identification
-0x004    CONTROL          RW      0xFFFF0001  [0] enable, [31:16] tile mask (bit t for tile t)
-0x008    LATTICE          RW      0x07070707  [7:0] LX-1, [15:8] LY-1, [23:16] LZ-1, [31:24] LT-1
-0x00C    CREDIT           RW      0x00000003  [2:0] CREDIT_LIMIT, 1 to 4
-0x010    STATUS           RO      0x00000000  [0] busy, [1] queue full, [2] write pending
-0x014    ISSUED           RO      0           sites handed out since reset
-0x018    COMPLETED        RO      0           sites completed since reset
-0x01C    SATURATED        RO      0           completed sites with the saturation flag
-0x020    IRQ_ENABLE       RW      0           [0] sweep done
-0x024    IRQ_STATUS       W1C     0           [0] sweep done
-=======  ===============  ======  ==========  ===============================================
+7.1 Register Map
+----------------
+
+The fields of every word are listed below. A field marked reserved reads 0,
+and a write to it is ignored. The reset value is the one that a read returns
+after both resets.
+
+=======  ===========  =======  ==========================================  ======  ==========
+Offset   Register     Bits     Field                                       Access  Reset
+=======  ===========  =======  ==========================================  ======  ==========
+0x000    ID           [31:0]   identification                              RO      0x4E445331
+0x004    CONTROL      [0]      enable                                      RW      1
+0x004    CONTROL      [15:1]   reserved                                    RO      0
+0x004    CONTROL      [31:16]  tile mask, bit 16+t for tile t              RW      0xFFFF
+0x008    LATTICE      [7:0]    LX - 1                                      RW      0x07
+0x008    LATTICE      [15:8]   LY - 1                                      RW      0x07
+0x008    LATTICE      [23:16]  LZ - 1                                      RW      0x07
+0x008    LATTICE      [31:24]  LT - 1                                      RW      0x07
+0x00C    CREDIT       [2:0]    CREDIT_LIMIT, 1 to 4                        RW      3
+0x00C    CREDIT       [31:3]   reserved                                    RO      0
+0x010    STATUS       [0]      busy                                        RO      0
+0x010    STATUS       [1]      queue full                                  RO      0
+0x010    STATUS       [2]      write pending, reads 0 (section 7.4)        RO      0
+0x010    STATUS       [31:3]   reserved                                    RO      0
+0x014    ISSUED       [31:0]   sites handed out since the compute reset    RO      0
+0x018    COMPLETED    [31:0]   sites completed since the compute reset     RO      0
+0x01C    SATURATED    [31:0]   completed sites with the saturation flag    RO      0
+0x020    IRQ_ENABLE   [0]      sweep done                                  RW      0
+0x020    IRQ_ENABLE   [31:1]   reserved                                    RO      0
+0x024    IRQ_STATUS   [0]      sweep done                                  W1C     0
+0x024    IRQ_STATUS   [31:1]   reserved                                    RO      0
+0x028    reserved     [31:0]   every word from 0x028 to 0xFFC              RO      0
+=======  ===========  =======  ==========================================  ======  ==========
+
+Bits 16+N to 31 of CONTROL name no tile (bits 28 to 31 at N = 12). They are
+stored and read back as written and have no other effect, but a write that
+changes them changes the tile mask in the sense of section 7.3. A CREDIT
+value of 0 or above 4 is stored as 4.
+
+7.2 Access Effects
+------------------
+
+Each access is answered as listed below. Every response is OKAY unless the
+table says otherwise. An ERROR response takes two cycles, with
+``ahb_readyout`` at 0 in the first. Outside the slave's own data phase
+``ahb_readyout`` is 1 and ``ahb_resp`` is 0, and ``ahb_rdata`` is 0 in every
+cycle but the last cycle of a read.
+
+==========================  ==========================================  ===============================================
+Words                       Read                                        Write
+==========================  ==========================================  ===============================================
+ID, reserved words          the fixed value, no wait state              ignored, no wait state
+STATUS and the counters     the ``clk`` domain's copy                   ignored, no wait state
+CONTROL, LATTICE, CREDIT    the ``clk`` domain's copy                   crosses to the ``clk`` domain, with wait states
+                                                                        until it is applied (OKAY) or rejected (ERROR)
+IRQ_ENABLE                  the register, no wait state                 bit 0 takes ``ahb_wdata[0]``, no wait state
+IRQ_STATUS                  the register, no wait state                 a 1 in ``ahb_wdata[0]`` clears bit 0, no wait
+                                                                        state
+==========================  ==========================================  ===============================================
+
+A write to IRQ_ENABLE or IRQ_STATUS acts only if it writes byte 0. Reads of
+the copied registers have no wait state, except that the first read after a
+fabric reset waits until the first copy has arrived. The copy is refreshed
+continuously from the ``clk`` domain, and the copy that follows an answered
+write holds the written value.
+
+7.3 Configuration Writes
+------------------------
 
 CONTROL, LATTICE and CREDIT are held in the ``clk`` domain. A write to one of
 them crosses to the ``clk`` domain and the slave holds ``ahb_readyout`` at 0
@@ -190,14 +246,28 @@ Otherwise it is rejected, leaves the register unchanged and is answered
 ERROR. A write to CONTROL that leaves the tile mask unchanged is applied
 even when the engine is busy. Clearing the enable pauses the queue and the
 walk (the engine stays busy and sites already handed out complete), and
-setting it again resumes them. A CREDIT value of 0 or above 4 is stored as 4. Reads of every
-register return a copy that the ``clk`` domain refreshes continuously; the
-copy that follows an answered write holds the written value.
+setting it again resumes them. A write issued while the compute logic is in
+reset, or still waiting when that reset arrives, is answered ERROR.
+
+7.4 Write Pending
+-----------------
+
+STATUS[2] is 1 in the slave from the launch of a configuration write until
+its answer. Over that whole time the slave holds ``ahb_readyout`` at 0, and
+it takes no other transfer, so a read of STATUS completes only after the bit
+has fallen. STATUS[2] therefore reads 0 to every access. The bit stays in
+the frozen RTL.
+
+7.5 Interrupt
+-------------
 
 The sweep-done event is raised in the ``clk`` cycle in which the engine
 turns from busy to idle. IRQ_STATUS bit 0 is set by that event and cleared
 by writing 1. If the event and a clearing write meet in one cycle, the bit
 stays set. ``irq`` is the AND of IRQ_STATUS and IRQ_ENABLE.
+
+7.6 Counters
+------------
 
 The counters wrap at ``2**32``. They count in the ``clk`` domain and are
 cleared by the compute reset alone.
