@@ -42,16 +42,16 @@ gives its disposition.
      - serious
      - First outline is the synthesized area times 1.2 at 62 %, corrected
        from the first routed run.
-     - utilization item of the floorplan check on the placed tile; 60.9% on
-       the routed tile (run t04)
+     - utilization item of the floorplan check on the placed tile;
+       ``make check-routed-tile``, 61.6% on the routed tile (run t08)
    * - R3
      - 3,136 stream ports without a buffer fail the top's electrical check.
      - serious
-     - A strip of port buffers about 4 um deep between each tile's stream
-       edge and the die edge.
-     - sign-off electrical at the top (run d06); ``make flat-timing``
-       across the stream ports, setup +8.6 ps at SS and hold +8.1 ps at FF
-       (run d06)
+     - A strip of port buffers between each tile's stream edge and the
+       die edge, eight rows deep (specification section 8.2).
+     - sign-off electrical at the top (run d09); ``make flat-timing``
+       across the stream ports, setup +17.2 ps at SS and hold +6.1 ps at
+       FF (run d09)
    * - R4
      - Operand select, Booth recoding, partial products and a six-level
        tree take 1,030 ps at SS in RVT against 862 ps.
@@ -68,9 +68,9 @@ gives its disposition.
      - Each leaf drives the tile pins directly and the spine registers
        through a delay matched to the tile's insertion.
      - ``make flat-timing``: hold at FF from the spine to every tile
-       ``rst_n`` +98.0 ps worst, flat (run d08); ``make clock-skew``: tile
+       ``rst_n`` +98.0 ps worst, flat (run d09); ``make clock-skew``: tile
        and spine registers of each column within 8.4 ps of one mean
-       arrival at SS and 5.1 ps at FF, against 27 ps (run d08)
+       arrival at SS and 5.1 ps at FF, against 27 ps (run d09)
    * - R6
      - Through a two-flop synchronizer the AHB slave leaves reset one edge
        late and loses a write issued in the first cycle after reset.
@@ -99,7 +99,7 @@ gives its disposition.
      - minor
      - H-tree for 8 columns, a trunk with delay-matched taps for 6 or 7.
      - the top's trunk with six matched taps (``flow/top_clock_trunk.tcl``)
-       and ``make clock-skew`` at 12 tiles (run d06)
+       and ``make clock-skew`` at 12 tiles (run d09)
    * - R10
      - A flop behind a gate whose enable is low in reset never sees the
        reset edge.

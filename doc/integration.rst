@@ -83,14 +83,15 @@ Clock              Period       Use
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 The macro's own clock trees give the insertion delays below, as the mean
-arrival at the registers that time the ports (run d06). The chip's tree
+arrival at the registers that time the ports (run d09, from the hand-off
+constraints). The chip's tree
 should be balanced to these figures at the macro's clock pins.
 
 =================  ===========  ===========
 Clock              SS           FF
 =================  ===========  ===========
-``clk``            489 ps       317 ps
-``fabric_clk``     123 ps       75 ps
+``clk``            507 ps       327 ps
+``fabric_clk``     117 ps       72 ps
 =================  ===========  ===========
 
 ``rst_n`` may be asserted and released at any time. It must stay low for at
@@ -192,9 +193,10 @@ With one corner loaded, the helper may pick another register at each
 corner. That register shares a different part of the clock tree with the
 launching registers, so its clock reconvergence credit differs as well as
 its arrival. The limit of those rows is the clocks' hold uncertainty. In
-run handoff-20261224T080103Z the sessions with both corners agreed to
-0.01 ps at both levels, and the sessions of one corner differed by up to
-0.2 ps at the top and 5.8 ps on the tile's output hold at FF. A session
+run handoff-20261224T105639Z (the layouts of runs t08 and d09) the sessions with both
+corners agreed to 0.00 ps at both levels, and the sessions of one corner
+differed by up to 3.7 ps at the top (output setup at FF) and 3.3 ps on the
+tile's output hold at FF. A session
 that fails, a loaded net without parasitics, or a hand-off SDC that still
 loads the helper fails the check.
 
@@ -262,7 +264,7 @@ Input                  AHB-Lite
 =====================  ============
 
 The check reports the points below without failing on them (run
-handoff-20261224T080103Z).
+handoff-20261224T105639Z).
 
 - The LEF has no SYMMETRY statement, so a placer that honours it will not
   flip or rotate the macro.
@@ -274,8 +276,8 @@ handoff-20261224T080103Z).
   straps included. A router must reach the pins from their own shapes.
 - The supply pins include the M1 and M2 rails besides the M8 and M9 straps.
   The chip's grid connects to the M9 straps (section 5).
-- The Liberty area is the macro's cell area, 74,209.2 um2, and not its
-  outline of 152,960.8 um2.
+- The Liberty area is the macro's cell area, 73,926.5 um2, and not its
+  outline of 140,961.8 um2.
 - The hand-off SPEF is the flow's extraction of the final database. The
   sign-off command extracts its own, and its files of SS, FF and TT are one
   extraction too.

@@ -274,9 +274,9 @@ capturing register. Every arithmetic stage must take at least 60% of the
 period. The operand fetch, a select into the operand registers, and the
 single-cycle accumulator loop are not held to this floor.
 
-The worst path of every stage of the routed tile of run t06 is given in the
+The worst path of every stage of the routed tile of run t08 is given in the
 table below, timed with the built clock tree and the sign-off extraction at
-SS. The arithmetic stages take 70.8% to 81.9% of the period.
+SS. The arithmetic stages take 71.7% to 79.0% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -288,33 +288,33 @@ SS. The arithmetic stages take 70.8% to 81.9% of the period.
      - Share
    * - ``align_project``
      - input and alignment registers to operand buffers
-     - ``u_input.beat_data[10]`` to ``u_operands.g_direction[1].g_half[2].stored[15]``
-     - 636.3
-     - 71.6%
+     - ``u_input.beat_data[73]`` to ``u_operands.g_direction[0].g_half[1].stored[33]``
+     - 659.0
+     - 74.1%
    * - ``operand_fetch``
      - operand buffers to operand registers
-     - ``u_operands.g_site[0].stored[31]`` to ``u_operands.operand_imag[7]``
-     - 468.9
-     - 52.7%
+     - ``u_operands.g_site[0].stored[110]`` to ``u_operands.operand_real[31]``
+     - 489.1
+     - 55.0%
    * - ``multiply``
      - operand registers to lane products
-     - ``u_operands.entry_real[12]`` to ``g_lane[0].u_lane.imag_sum[24]``
-     - 727.9
-     - 81.9%
+     - ``u_operands.operand_imag[14]`` to ``g_lane[0].u_lane.real_sum[23]``
+     - 702.6
+     - 79.0%
    * - ``accumulate``
      - lane products and accumulators to accumulators
-     - ``u_accumulators.g_bank[1].g_color[1].g_spin[3].stored[57]`` to ``u_accumulators.g_bank[1].g_color[2].g_spin[3].stored[79]``
-     - 600.5
-     - 67.6%
+     - ``g_lane[1].u_lane.real_carry[11]`` to ``u_accumulators.g_bank[0].g_color[2].g_spin[2].stored[79]``
+     - 682.2
+     - 76.7%
    * - ``max_find``
      - accumulators to renormalizer shift count
-     - ``u_accumulators.g_bank[1].g_color[1].g_spin[2].stored[39]`` to ``u_renormalizer.shift[0]``
-     - 629.0
-     - 70.8%
+     - ``u_accumulators.g_bank[1].g_color[1].g_spin[3].stored[39]`` to ``u_renormalizer.shift[2]``
+     - 637.9
+     - 71.7%
    * - ``normalize``
      - renormalizer shift count and accumulators to results
-     - ``u_renormalizer.shift[5]`` to ``u_renormalizer.result_increment[1]``
-     - 697.3
+     - ``u_renormalizer.shift[5]`` to ``u_renormalizer.result_increment[18]``
+     - 696.7
      - 78.4%
 
 5. Top

@@ -220,6 +220,30 @@ give the figure.
      - 644.5 x 218.7 um die
      - `t07_d08_outline.rst`_
 
+   * - t08
+     - tile
+     - d4f7051
+     - SIGNOFF PASS (make signoff, release 1.0)
+     - +20.2
+     - 0
+     - +8.7
+     - 2 tracks
+     - 0
+     - 61.6 % of 9,824 um2
+     - `r1_0_release.rst`_
+
+   * - d09
+     - top
+     - d4f7051
+     - SIGNOFF OPEN (make signoff), release run FAIL on mutants
+     - +13.8
+     - 0
+     - +8.7
+     - 1 track
+     - 0
+     - 644.5 x 218.7 um die
+     - `r1_0_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -232,3 +256,4 @@ give the figure.
 .. _d06_top_trunk.rst: d06_top_trunk.rst
 .. _t06_d07_make_signoff.rst: t06_d07_make_signoff.rst
 .. _t07_d08_outline.rst: t07_d08_outline.rst
+.. _r1_0_release.rst: r1_0_release.rst

@@ -14,7 +14,7 @@ with the scan output buffers and bumps of ff40768 and the top's hold margin
 of 1f25e72. The sign-off command was run on them without its front-end
 checks (lock, design, bench, coverage, mutants), which the layouts do not
 change. Their figures are those of the ``make signoff`` run recorded in
-``t08_d09_make_signoff.rst``, which rebuilt the same layouts from a clean
+``r1_0_release.rst``, which rebuilt the same layouts from a clean
 clone.
 
 1. Tile Outline

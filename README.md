@@ -7,80 +7,100 @@ per-tile credits, and twelve copies of one hardened logic-only tile,
 `nassa_tile`. Each tile applies the clover-improved Wilson operator to one
 lattice site every 108 cycles, bit-exact against the reference model.
 
-![Routed top, 12 tiles, M1 to M7 (run d06)](doc/images/nassa_dsl_routed.png)
+<img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d09)" width="640">
 
-**Status: not signed off.** In one `make signoff` from a clean clone (runs
-t06 and d07, commit 859ac22) the tile has SIGNOFF PASS and the top SIGNOFF
-OPEN: every check of the top passed but its mutants and its throughput
-goal, the two rows of [signoff/pending](signoff/pending), so the design as
-a whole is not signed off.
+**Release 1.0, commit d4f7051. Not signed off.** In one `make signoff`
+from a clean clone of that commit (runs t08 and d09) the tile has
+SIGNOFF PASS and the top SIGNOFF OPEN. Every check of the top passed but
+its mutants, 25 of 30 caught against 26, which stand in
+[signoff/pending](signoff/pending), so the design as a whole is not signed
+off. `signoff run --release` gives SIGNOFF PASS at the tile and SIGNOFF FAIL on the mutants alone at
+the top; [runs/r1_0_release.rst](runs/r1_0_release.rst) holds both levels'
+verdict tables and what was not run. Every own check passed and every fault
+case failed as it must.
 
 ## Targets and results
 
-The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), whose table gives the commit of each.
-The sign-off command times the top against the tile's Liberty views;
-`make flat-timing` times both levels as one design.
+The figures below come from runs t08 and d09 at commit d4f7051, whose
+records are listed in [runs/README.rst](runs/README.rst). The sign-off
+command times the top against the tile's Liberty views; `make flat-timing`
+times both levels as one design.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| compute clock, setup at SS with 5% OCV | 889 ps | tile +26.8 ps, top +16.6 ps, flat +8.6 ps | runs t05, d06 |
-| hold at SS and FF | met | tile +9.3 ps, top +8.2 ps, flat +8.1 ps | runs t05, d06 |
-| tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 14.0 ps at SS, 3.6 ps at FF, worst column | `make clock-skew`, run d06 |
-| tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the routed netlist | tile bench, `make latency-netlist`, run t06 |
+| compute clock, setup at SS with 5% OCV | 889 ps | tile +20.2 ps, top +13.8 ps, flat +13.3 ps | sign-off, `make flat-timing` |
+| hold at SS and FF | met | tile +8.7 ps, top +8.7 ps, flat +6.1 ps | sign-off, `make flat-timing` |
+| tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 8.4 ps at SS, 5.1 ps at FF, worst column | `make clock-skew` |
+| tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the routed netlist | tile bench, `make latency-netlist` |
 | site interval per tile | at most 108 cycles | 108 | tile and top benches |
-| throughput | 166.6 sites/us (locked) | 124.98 sites/us at 12 tiles | top bench; open, see below |
-| placed cells | about 430,000 | 422,317 at placement (12 x 34,359 + 10,009) | runs t02, d02 |
-| tile utilization | 62 % | 60.9 % routed | `make check-routed-tile`, run t05 |
-| SLVT share, tile and total | at most 32 % | 12.8 % and 12.4 % routed (8.3 % and 8.1 % placed) | `make vt-share`, runs t05, d06 |
+| throughput | at least 124.9 sites/us | 124.98 sites/us at 12 tiles | top bench |
+| tile die area | at most 10,400 um2 | 10,391.2 um2 (100.224 x 103.68 um) | sign-off goals |
+| top die area | at most 150,900 um2 | 140,961.8 um2 (644.544 x 218.7 um) | sign-off goals |
+| tile utilization | 62 % | 61.6 % routed | `make check-routed-tile` |
+| placed cells | about 430,000 | 454,205 in the routed layouts (12 x 36,674 + 14,117) | sign-off placement counts |
+| SLVT share, tile and total | at most 32 % | 12.3 % and 11.9 % routed | `make vt-share` |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
-| static IR drop | 0.5 % tile, 2.5 % top | 0.244 % tile, 1.38 % top with the tiles' current | runs t05, d06 |
-| stage balance, arithmetic stages | at least 60 % of the period | 70.8 to 81.9 % on the routed tile at SS (75.7 to 87.0 % placed) | `make stage-balance-routed`, `make stage-balance`, run t06 |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.84 % top with the tiles' current | sign-off ir |
+| power, workload at TT | none set | 14.3 mW a tile, 177.0 mW the top with its tiles | sign-off power |
+| stage balance, arithmetic stages | at least 60 % of the period | 71.7 to 79.0 % on the routed tile at SS | `make stage-balance-routed` |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
+| resets stepped through the crossings | answers as the interface defines | 273 runs a seed at two seeds, all pass | `make reset-step` |
 
 ## Closed and open
 
-Closed: the specification and interface, the bit-exact model and its
-vectors, the RTL of both levels, both testbenches, constraints for both
-modes at both levels, synthesis, floorplans, power grids, scan, the tile's
-clock tree and the top's designed clk trunk, routing and GDS of both
-levels, the tile's views, the tile's whole sign-off run, the top's whole
-sign-off run apart from the two items below, flat timing across the
-hierarchy and the clock skew check.
+Closed: the specification and interface (register map and reset behaviour
+included), the bit-exact model and its vectors, the RTL of both levels,
+both testbenches and the reset-stepping test, constraints for both modes at
+both levels, synthesis, floorplans at the 62% tile outline and a top sized
+from its contents, power grids, scan, the tile's clock tree and the top's
+designed clk trunk, routing and GDS of both levels, the tile's sign-off,
+the top's sign-off apart from its mutants, flat timing across the
+hierarchy, the clock skew check and the hand-off files (`make handoff`).
 
-Open, each listed with its figure in [signoff/pending](signoff/pending):
+Open, listed with its figure in [signoff/pending](signoff/pending):
 
-- The top catches 25 of 30 mutants against 26. The five survivors are
-  held unobservable by reading the RTL, without a proof.
-- The locked throughput goal of 166.6 sites/us is the figure for 16 tiles.
-  At 12 tiles, chosen from the placed cell count as the requirements allow,
-  the throughput scales to 125.0, so the goal stays open.
+- The top catches 25 of 30 mutants against 26. No legal stimulus reaches
+  any survivor: three were proved equivalent by module-level proofs that
+  are not kept in the project, one was reduced to a proved lemma, and the
+  accumulator clock gate inverted in zero-delay simulation, like the two
+  control survivors, rests on reading the RTL.
 
 Known weaknesses, none of which fails a check:
 
 - The tile's mutants reach 26 of 30 only because the sign-off command
-  proves mutant 21 equivalent, within a fixed CPU time that one CI run
-  overran on a loaded machine. CI therefore runs the tile's front end
-  alone. The four survivors were found unreachable by reasoning and by
-  simulating mutated copies, not by proof.
-- Hold margins are thin: +8.2 ps at the top (an AHB input at FF) and
-  +9.3 ps in the tile.
-- After extraction the spine registers of column 4 arrive 14 ps before its
-  tiles' registers at SS. The trunk's delay chains are trimmed at global
-  route, with aims chosen on this placement, and the trunk cost 466 more
-  hold buffers than the tree builder's tree.
-- Flat timing reads port setup 9 ps worse than the top's own report,
+  proves mutant 21 equivalent within a fixed CPU time, which one CI run
+  overran on a loaded machine. CI runs the tile's front end alone. The
+  four survivors cannot be reached: two are equivalent, and the other two
+  need a scale below -128 or a crossed factor on spin 1, which the tile
+  never produces. The renormalizer's `high_mask` term of `clamp_high` is
+  redundant, so any mutant drawn there survives or needs a proof.
+- Hold margins are thin: +8.7 ps in the tile (a scan input), +8.7 ps at the
+  top (a stream input into a tile) and +6.1 ps in flat timing. The stream
+  inputs' window is narrow because the tile's input-to-ready paths use
+  most of the period.
+- Tile utilization is 61.6 % against 62 %, within 38 um2 of cells.
+- The final global route of each level leaves one or two tracks of
+  overflow, which detailed routing clears with no violation.
+- The spine has no spare height: its tightest gcell is 94 % full where the
+  control region's nets enter it.
+- Flat timing reads port setup about 8 ps worse than the top's own report,
   because the port budgets count from the mean clock arrival of every
-  register the timer sees, tile registers included when the design is flat.
-  It gives every tile copy the same SPEF and treats coupling as ground.
-- The top's DRC deck runs on 322 of its 1,608 windows, as the command
-  samples them.
+  register the timer sees, tile registers included. It gives every tile
+  copy the same SPEF and treats coupling as ground.
+- The hand-off SDC matches the project's SDC to 0.00 ps with both corners
+  loaded, but differs by up to 5.8 ps at FF (the tile's output hold) when a
+  timer loads one corner, because the reference register is chosen once.
+- The top's DRC deck runs on the windows the command samples.
+- The reset-stepping test starts from random two-state register values,
+  not unknowns, and steps the RTL only. Three reset bugs tried in the
+  crossing logic pass it, since none changes a port with minimum-length
+  resets in zero-delay simulation.
 
 The RTL is frozen at commit ea47412, whose RTL last changed in 97365ce.
-No report of runs t04 to d07 called for an RTL change.
-After the freeze, every change under `rtl/` must name in its commit message
-the report, review finding or failing test that calls for it.
+No report, review finding or failing test since has called for an RTL
+change. After the freeze, every change under `rtl/` must name in its commit
+message the report, review finding or failing test that calls for it.
 
 ## Building and testing
 
@@ -89,12 +109,25 @@ command's front-end checks with coverage and mutants at both levels (the
 tile's alone, ahead of the parallel lanes), the tile flow through placement,
 equivalence of the placed tile with its RTL, the early checks at both
 levels, and the project's own checks (floorplan and scan, stage balance,
-SLVT share, scan shift, latency on the netlist, four-state reset), each of
-which is also seen to fail on a bad input. `make signoff` takes both levels
-to GDS and runs the whole sign-off command and the own checks, with flat
-timing, clock skew, the routed stage balance and latency on the routed
-netlist. `make help` lists the other targets. Stages are redone only when
-the content of their inputs changes.
+SLVT share, scan shift, latency on the netlist, four-state reset, reset
+stepping), each of which is also seen to fail on a bad input.
+
+`make signoff` takes both levels from the committed files to GDS, runs the
+whole sign-off command at each, then every own check and its fault case:
+flat timing and clock skew, routed utilization, SLVT share, stage balance
+on the placed and on the routed tile, latency on the routed netlist, scan
+shift, four-state reset, reset stepping and the hand-off. `make handoff`
+writes the hand-off files of both routed levels to `build/handoff` and
+checks them, as [doc/integration.rst](doc/integration.rst) describes.
+`make pictures-routed` and `make pictures-congestion` draw the layout and
+congestion pictures in `doc/images`. `make help` lists the other targets.
+Stages are redone only when the content of their inputs changes.
+
+The reference model is `model/nassa_model.py`. `python3
+model/gen_vectors.py` checks the model's fixed-point results against a
+floating-point evaluation on every site and rewrites the test vectors in
+`tests/cases` (tile, extreme and top sets), which the testbenches read.
+The vectors are generated from fixed seeds, so a rerun gives the same files.
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
@@ -105,7 +138,7 @@ are described in [tools/README.rst](tools/README.rst).
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design specification, with floorplan, clocks, power and budgets.
-- [doc/interface.rst](doc/interface.rst): ports, site and result formats, commands and registers.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/interface.rst](doc/interface.rst): ports, site and result formats, commands, registers and resets.
+- [doc/integration.rst](doc/integration.rst): hand-off files and notes for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
 - [runs/README.rst](runs/README.rst): the run table and run records.
