@@ -12,7 +12,8 @@ from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
 sys.path.insert(0, str(FLOW))
-from floorplan import LATTICE, ROW, TILE_UTILIZATION, TILE_GROWTH, UNITS  # noqa: E402
+from floorplan import LATTICE, ROW  # noqa: E402
+from floorplan_tile import TILE_UTILIZATION, TILE_GROWTH, UNITS  # noqa: E402
 
 ASAP7_LEF = Path("/opt/orfs/flow/platforms/asap7/lef")
 TILE_CHAINS = 4

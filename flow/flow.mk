@@ -65,7 +65,7 @@ FLOW_ALWAYS:
 # Tile
 # ------------------------------------------------------------------------------
 
-TILE_FLOORPLAN_IN := $(TILE_NETLIST) $(TILE_SDC) $(FLOW_DIR)/floorplan.py \
+TILE_FLOORPLAN_IN := $(TILE_NETLIST) $(TILE_SDC) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/floorplan_tile.py \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_tile.tcl \
   $(FLOW_DIR)/nassa_tile/config.mk
 TILE_PLACE_IN := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/unit_seed.tcl \
@@ -111,7 +111,7 @@ abstract-tile: $(TILE_OUT)/abstract/nassa_tile.lef
 
 $(TILE_OUT)/floorplan/nassa_tile.odb: $(TILE_OUT)/stamps/floorplan
 	rm -rf $(TILE_OUT)/orfs $(TILE_OUT)/flow
-	$(PYTHON) $(FLOW_DIR)/floorplan.py tile --design nassa_tile --netlist $(TILE_NETLIST) \
+	$(PYTHON) $(FLOW_DIR)/floorplan_tile.py --design nassa_tile --netlist $(TILE_NETLIST) \
 	  $(addprefix --lef ,$(STDCELL_LEFS)) --out $(TILE_OUT)/flow
 	mkdir -p $(call orfs_results,nassa_tile)
 	cp $(TILE_NETLIST) $(call orfs_results,nassa_tile)/1_2_yosys.v
@@ -194,7 +194,7 @@ $(TILE_OUT)/abstract/nassa_tile.lef: $(TILE_OUT)/dplace/nassa_tile.odb $(TILE_VI
 # Top
 # ------------------------------------------------------------------------------
 
-TOP_FLOORPLAN_IN := $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/floorplan.py \
+TOP_FLOORPLAN_IN := $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/floorplan_top.py \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/top_pdn_trim.tcl \
   $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_PLACE_IN := $(FLOW_DIR)/top_scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/report_timing.tcl
@@ -210,7 +210,7 @@ place-top: $(TOP_OUT)/place/nassa_dsl.odb
 
 $(TOP_OUT)/floorplan/nassa_dsl.odb: $(TOP_OUT)/stamps/floorplan $(TILE_OUT)/abstract/nassa_tile.lef
 	rm -rf $(TOP_OUT)/orfs $(TOP_OUT)/flow
-	$(PYTHON) $(FLOW_DIR)/floorplan.py top --design nassa_dsl --netlist $(TOP_NETLIST) \
+	$(PYTHON) $(FLOW_DIR)/floorplan_top.py --design nassa_dsl --netlist $(TOP_NETLIST) \
 	  $(addprefix --lef ,$(STDCELL_LEFS)) --tile-lef $(TILE_OUT)/abstract/nassa_tile.lef --out $(TOP_OUT)/flow
 	mkdir -p $(call orfs_results,nassa_dsl)
 	cp $(TOP_NETLIST) $(call orfs_results,nassa_dsl)/1_2_yosys.v
