@@ -460,12 +460,18 @@ west control region  1,250 um2 of cells, 220 pins on     cells at 40% over 214 u
                                                          2.8 um of each of the others
 channel              tap cells                           three lattice steps, at most 10 um   5.184 um
 east margin          tap cells                           the halo on the lattice              1.728 um
+north and south      nothing: the die edge               the outer rows' rails and implants   0.27 um (1 row)
+margin                                                   reach 0.027 um past the row edge,
+                                                         so the rows stop one row short of
+                                                         the die edge
 ===================  ==================================  ===================================  ===================
 
 The clock trunk's repeaters (BUFx12f) and delay chains stand in the spine's
 rows, and its feed runs along the spine's centre on double-spaced wires,
-within the 5 um between the halos. At 12 tiles the die is 644.544 x 218.7 um
-(140,962 um2). In run d08, 224 nets cross the spine just east of the control
+within the 5 um between the halos. At 12 tiles the die is 644.544 x 219.24 um
+(141,310 um2). Up to release 1.0 the rows reached the north and south die
+edges, and the drawing and the abstract stood 0.027 um beyond the outline
+(644.544 x 218.7 um then). In run d08, 224 nets cross the spine just east of the control
 region, half of its 449 horizontal tracks, and the global router's tightest
 gcell there is 95% full, so the spine has no spare height. The old outline,
 with a 31.104 um control region, a 12.42 um spine and 4.05 um strips, was

@@ -23,6 +23,7 @@ TOP_SPINE_HEIGHT = 7.0             # crossing nets at half the tracks, plus two 
 TOP_CHANNEL = 3 * LATTICE          # 5.184 um between tiles
 TOP_STRIP = 8 * ROW                # 2.16 um, rows cut by the halo plus buffer rows
 TOP_EAST_MARGIN = LATTICE
+TOP_MARGIN_Y = ROW                 # rows clear of the north and south die edges
 
 TOP_WEST = ["clk", "rst_n", "fabric_clk", "fabric_rst_n", "ahb_*", "irq",
             "cmd_*", "scan_*"]
@@ -71,13 +72,16 @@ def plan_top(args):
     channel = pitch_x - tile_width
     tile_height_rows = snap_up(tile_height, ROW)
     die_width = snap_up(control + columns * pitch_x - channel + TOP_EAST_MARGIN, LATTICE)
-    die_height = snap_up(2 * strip + 2 * tile_height_rows + spine, 2 * ROW)
-    spine = die_height - 2 * strip - 2 * tile_height_rows
+    # The outer rows' rails and implants reach half a rail past the row edge,
+    # so the core stops one row short of the north and south die edges.
+    margin = snap_up(TOP_MARGIN_Y, ROW)
+    die_height = snap_up(2 * margin + 2 * strip + 2 * tile_height_rows + spine, 2 * ROW)
+    spine = die_height - 2 * margin - 2 * strip - 2 * tile_height_rows
     die = (0.0, 0.0, die_width, die_height)
-    core = die
+    core = (0.0, margin, die_width, die_height - margin)
 
-    south_y = strip
-    north_y = strip + tile_height_rows + spine
+    south_y = margin + strip
+    north_y = margin + strip + tile_height_rows + spine
     placement = {}
     for inst, pins in tiles:
         index = tile_index(inst, pins, modules[top]["ports"], count)
@@ -170,6 +174,7 @@ def plan_top(args):
         "channel_um": round(channel, 4),
         "spine_um": round(spine, 4),
         "strip_um": strip,
+        "margin_um": margin,
         "control_um": control,
         "pins": {**{n: {"x": round(x, 4), "edge": e, "layer": "M5"} for n, x, e in placed},
                  **{n: {"y": round(y, 4), "edge": "west", "layer": "M4"} for n, y in west_pins}},
