@@ -21,34 +21,39 @@ has no routed database, no final netlist or no SPEF.
 The files of the top are listed below. The tile's folder holds the same set
 under the name ``nassa_tile``, for timing the macro with its netlist.
 
-=======================  ==============  ==================================================
-File                     Corner or mode  Content
-=======================  ==============  ==================================================
-``nassa_dsl.gds``        all             layout, with the tile's layout merged in
-``nassa_dsl.lef``        all             abstract: outline, pins, obstructions
-``nassa_dsl_SS.lib``     SS              timing model, 0.63 V, 100 C
-``nassa_dsl_FF.lib``     FF              timing model, 0.77 V, 0 C
-``nassa_dsl.v``          all             final netlist, tiles as macro instances, no fill
-``nassa_dsl_SS.spef``    SS              parasitics of the top's own nets
-``nassa_dsl_FF.spef``    FF              parasitics of the top's own nets
-``nassa_dsl_func.sdc``   func            constraints of mode func, reading alone
-``nassa_dsl_shift.sdc``  shift           constraints of mode shift, reading alone
-``manifest.csv``         all             the files above with their checksums
-=======================  ==============  ==================================================
+==========================  ==============  ==================================================
+File                        Corner or mode  Content
+==========================  ==============  ==================================================
+``nassa_dsl.gds``           all             layout, with the tile's layout merged in
+``nassa_dsl.lef``           all             abstract: outline, pins, obstructions
+``nassa_dsl_SS.lib``        SS              timing model, 0.63 V, 100 C
+``nassa_dsl_FF.lib``        FF              timing model, 0.77 V, 0 C
+``nassa_dsl.v``             all             final netlist, tiles as macro instances, no fill
+``nassa_dsl_SS.spef``       SS              parasitics of the top's own nets
+``nassa_dsl_FF.spef``       FF              parasitics of the top's own nets
+``nassa_dsl_func_SS.sdc``   func at SS      constraints of mode func at SS, reading alone
+``nassa_dsl_func_FF.sdc``   func at FF      constraints of mode func at FF, reading alone
+``nassa_dsl_shift_SS.sdc``  shift at SS     constraints of mode shift at SS, reading alone
+``nassa_dsl_shift_FF.sdc``  shift at FF     constraints of mode shift at FF, reading alone
+``manifest.csv``            all             the files above with their checksums
+==========================  ==============  ==================================================
 
 Each timing model is written in a session of its own with one corner
 loaded, from constraints without input drivers and with ``scan_en`` free, so
 that it keeps the scan arcs. Both models name their library ``nassa_dsl``,
-so a timer must load them by corner. ASAP7's extraction rules hold one
-corner, so the SS and FF SPEF files are one extraction, with coupling
-capacitance, and carry the same checksum.
+so a timer must load them by corner. The area of each model is the macro's
+footprint, its outline of 141,309.8 um2 (10,391.2 um2 for the tile), which
+``make handoff`` takes from the SIZE of the LEF in place of the cell area
+that the router writes. ASAP7's extraction rules hold one corner, so the SS
+and FF SPEF files are one extraction, with coupling capacitance, and carry
+the same checksum.
 
 At chip level the macro is timed by its Liberty model, and the port budgets
 of section 4 apply. To time the macro itself, a timer reads the top's
 netlist and SPEF with the ASAP7 cell libraries of one corner, the tile's
-model of that corner, and the SDC of one mode. For flat timing it reads the
-tile's netlist in place of its model, and the tile's SPEF once for each
-tile instance, by that instance's path.
+model of that corner, and the SDC of one mode at that same corner. For flat
+timing it reads the tile's netlist in place of its model, and the tile's
+SPEF once for each tile instance, by that instance's path.
 
 The manifest has one row for each file, with the columns below. A hand-off
 folder without ``manifest.csv`` did not pass its checks.
@@ -58,10 +63,10 @@ Column              Content
 ==================  ============================================================
 ``file``            name of the file in the folder
 ``kind``            gds, lef, liberty, netlist, spef or sdc
-``corner_or_mode``  SS or FF, func or shift, or ``-``
+``corner_or_mode``  SS or FF, mode and corner of an SDC (``func SS``), or ``-``
 ``sha256``          checksum of the file
 ``bytes``           size of the file
-``source``          build file that it was copied or made from
+``source``          build files that it was copied or made from
 ``source_time``     modification time of that build file (UTC)
 ``run``             name of the ``make handoff`` run (``HANDOFF_RUN``)
 ``commit``          ``git describe`` of the checkout, followed by ``modified``
@@ -83,14 +88,14 @@ Clock              Period       Use
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 The macro's own clock trees give the insertion delays below, as the mean
-arrival at the registers that time the ports (run d09, from the hand-off
-constraints). The chip's tree
-should be balanced to these figures at the macro's clock pins.
+arrival at the registers that time the ports (layouts of runs t08 and d10,
+hand-off run handoff-20261224T172847Z). The chip's tree should be balanced
+to these figures at the macro's clock pins.
 
 =================  ===========  ===========
 Clock              SS           FF
 =================  ===========  ===========
-``clk``            507 ps       327 ps
+``clk``            498 ps       322 ps
 ``fabric_clk``     117 ps       72 ps
 =================  ===========  ===========
 
@@ -164,53 +169,105 @@ flops and chain 2N+1 holds 226.
 
 The project's constraints count every port budget from the mean clock
 arrival at the macro's registers. A helper of the sign-off command picks the
-register clock pin nearest that mean at every loaded corner and names it as
-the ``-reference_pin`` of each port delay. A chip team's timer has no such
-helper. ``make handoff`` therefore reads each mode's constraints on the
-routed database with SS and FF loaded in one session, as the flow reads
-them, and writes the chosen pins into the hand-off SDC as plain
-``set_input_delay`` and ``set_output_delay`` commands with
-``-reference_pin``. A ``set_propagated_clock [all_clocks]`` stands where the
-helper was sourced, because the helper set the clocks propagated. The rest
-of each file is the project's SDC unchanged, with the shared port
-constraints inlined. Each file's comments give the mean arrival of each
-clock at SS and FF, and ``build/handoff/reports/LEVEL_sdc.txt`` names the
-reference pins.
+register clock pin nearest that mean and names it as the ``-reference_pin``
+of each port delay. A chip team's timer has no such helper, and the register
+nearest the mean is another one at each corner. ``make handoff`` therefore
+reads each mode's constraints on the routed layout with one corner loaded,
+in OpenROAD as the sign-off command reads them, and writes one SDC for each
+mode and corner. Each port delay in it is the budget with the clock arrival
+at the chosen pin added for an input and subtracted for an output, the
+arrival written as a figure of that corner. A ``-max`` takes the pin's late
+arrival and a ``-min`` its early one, which is how OpenSTA, the timer of the
+sign-off command, applies a reference pin. A
+``set_propagated_clock [all_clocks]`` stands where the helper was sourced,
+because the helper set the clocks propagated. The rest of each file is the
+project's SDC unchanged, with the shared port constraints inlined. A file
+holds for its own corner only, and its comments name the pin and the mean
+arrival of the registers.
 
-Each hand-off SDC is checked against the project's SDC on the same routed
-layout and SPEF. Worst setup and hold slack are compared at SS and FF over
-all paths, over paths from the inputs and over paths to the outputs, in
-each mode, in the two kinds of session listed below.
+The arrivals in the top's files are listed below, in ps (hand-off run
+handoff-20261224T172847Z). Both modes have the same pins.
 
-=====================================  =================================  ========
-Session                                Reading of the project's SDC       Limit
-=====================================  =================================  ========
-SS and FF in one session               as the flow reads it               1 ps
-one corner in each session             as the sign-off command reads it   8 ps
-=====================================  =================================  ========
+==============  ======  ===========================================  ======  ======  ======
+Clock           Corner  Register clock pin                           Mean    Early   Late
+==============  ======  ===========================================  ======  ======  ======
+``clk``         SS      ``u_cdc.bundle_hold[70]$_DFFE_PP_/CLK``      498.4   462.1   534.8
+``clk``         FF      ``u_command.entry[2][12]$_DFFE_PP_/CLK``     321.7   298.9   344.5
+``fabric_clk``  SS      ``u_cdc.bundle_copy[56]$_SDFFE_PP0P_/CLK``   116.6   107.9   125.3
+``fabric_clk``  FF      ``u_cdc.bundle_copy[40]$_SDFFE_PP0P_/CLK``   71.5    66.5    76.4
+==============  ======  ===========================================  ======  ======  ======
 
-With one corner loaded, the helper may pick another register at each
-corner. That register shares a different part of the clock tree with the
-launching registers, so its clock reconvergence credit differs as well as
-its arrival. The limit of those rows is the clocks' hold uncertainty. In
-run handoff-20261224T105639Z (the layouts of runs t08 and d09) the sessions with both
-corners agreed to 0.00 ps at both levels, and the sessions of one corner
-differed by up to 3.7 ps at the top (output setup at FF) and 3.3 ps on the
-tile's output hold at FF. A session
-that fails, a loaded net without parasitics, or a hand-off SDC that still
-loads the helper fails the check.
+Each hand-off SDC is checked in sessions of one corner. The project's SDC is
+read with the sign-off helper on the routed layout in OpenROAD, as the
+sign-off command reads it, and the hand-off SDC with the hand-off netlist and
+SPEF, the cell libraries and the tile's model in plain OpenSTA, as a chip
+team reads them. The worst setup and hold slack over all paths, from the
+inputs and to the outputs, and the worst slack at every endpoint of a path
+from an input and at every output, must agree to 1 ps. A session that
+fails, a loaded net without parasitics, an endpoint timed on one side only,
+or a hand-off SDC that still loads the helper fails the check.
+``build/handoff/reports/LEVEL_sdc.txt`` gives the slacks, the pins and
+their arrivals. The largest differences of run handoff-20261224T172847Z are
+listed below.
+
+==========  =====  ============  ============
+Level       Mode   SS            FF
+==========  =====  ============  ============
+nassa_tile  func   0.00 ps       0.00 ps
+nassa_tile  shift  0.00 ps       0.00 ps
+nassa_dsl   func   0.00 ps       0.00 ps
+nassa_dsl   shift  0.00 ps       0.00 ps
+==========  =====  ============  ============
+
+7.1 Reference Pins in Other Timers
+----------------------------------
+
+A plain OpenSTA reading of the tile's earlier hand-off files gave output
+slack about 20 ps away from the figure that the hand-off check then took as
+the project's timing. Reproduced on the layout of run t08 at SS, the hold
+slack of ``site_out_data[34]`` was 123.6 ps in OpenSTA against 100.8 ps,
+and the setup slack of ``tile_saturated`` 147.7 ps against 124.7 ps. The
+check then read both SDCs in the router's own timer. That timer times an
+output delay with a ``-reference_pin`` from the pin's early clock arrival
+for setup and its late arrival for hold, and credits the clock path that
+the pin shares with the launching register. OpenSTA takes the late arrival
+for setup and the early one for hold, with no credit. The gap is the pin's
+spread between early and late arrival less that credit, 22.9 ps at SS and
+12.2 ps at FF at the tile's outputs. The router's timer also models several
+inputs of a gate switching at once, which OpenSTA does not, and that moved
+the tile's worst input path by 5.2 ps at FF.
+
+The sign-off command times in OpenROAD, whose timer is OpenSTA, so the
+earlier files agreed with sign-off, to 0.2 ps of the project's SDC read in
+OpenSTA. The sign-off command's own timing of the same tile layout (release
+run of t08, with its own extraction) gives 122.7 ps for the hold slack
+above. The fault was ours in two places. The check compared the files in a
+timer that neither the sign-off command nor a chip team's OpenSTA uses, so
+it reported agreement to 0.00 ps while both of those timers put the tile's
+outputs more than 20 ps away from its figures. The files also left the
+clock arrival to each timer's reading of ``-reference_pin``. The check now runs in OpenROAD and OpenSTA as
+described above, and the files carry the arrival as figures, so a timer's
+convention for reference pins no longer enters. Read with the router's
+timer, the new tile files give output slack within 0.15 ps of OpenSTA at
+both corners. Its input paths still differ by up to 5.1 ps through its
+model of switching inputs.
 
 8. Hand-off Checks
 ==================
 
-The top's LEF, Liberty models, netlist and GDS are read as an integrator
-reads them, and the check fails on any item below that is not met. The
-tile's files get the same check with its own floorplan and M1 to M6.
+The top's folder, LEF, Liberty models, netlist and GDS are read as an
+integrator reads them, and the check fails on any item below that is not
+met. The tile's files get the same check with its own floorplan and M1 to
+M6.
 
 =========================  =====================================================
 Item                       Requirement
 =========================  =====================================================
+files                      the files of section 1, an SDC for each mode and
+                           corner, and no other file beside the manifest
 outline                    LEF size equal to the die of the floorplan
+overhang                   no obstruction or pin shape of the LEF, on any layer,
+                           and no shape of the GDS beyond the outline
 ports                      the same ports with the same directions in the LEF,
                            both Liberty models and the netlist
 pin sides and layers       every pin on the side, layer and place where the
@@ -222,6 +279,8 @@ tile rows                  stream and request pins on M5 on the edge of their
                            Specification), each stream pin in line with its
                            pin on the tile's LEF
 obstructions               M1 to M9 blocked over the whole outline
+area                       the area of both Liberty models equal to the area
+                           of the LEF outline, to 0.01 um2
 arcs                       at SS and at FF, an arc at every port, or the port is
                            a clock, or it is an input that the sign-off
                            configuration lists as unread and the netlist leaves
@@ -233,17 +292,27 @@ GDS                        one top cell, ``nassa_dsl``, the tile drawn, no empty
 =========================  =====================================================
 
 Every run of ``make handoff`` also runs each check on the bad inputs below
-and fails if a check passes one of them.
+and fails if a check passes one of them. A case counts only where the
+unmodified files pass the same item; the overhang cases are made from the
+tile's files.
+A level that fails its check does not stop the other level, the fault cases
+or the summary of failures at the end of the run.
 
-============================================  ====================  ========
-Bad input                                     Check                 Fails on
-============================================  ====================  ========
-func SDC with its reference pins removed      constraints           timing
-LEF with ``ahb_sel`` on the north edge        integrator's check    pins
-LEF without the M3 obstruction                integrator's check    obs
-FF model without the arcs of ``cmd_valid``    integrator's check    arcs
-SS model given as the FF model                integrator's check    corners
-============================================  ====================  ========
+=========================================================  ==================  ========
+Bad input                                                  Check               Fails on
+=========================================================  ==================  ========
+top's func SDC of SS without its clock arrivals            constraints         timing
+top's func SDC of SS read at FF                            constraints         timing
+top's LEF with ``ahb_sel`` on the north edge               integrator's check  pins
+top's LEF without the M3 obstruction                       integrator's check  obs
+top's FF model without the arcs of ``cmd_valid``           integrator's check  arcs
+top's SS model given as the FF model                       integrator's check  corners
+models of either level with the cell area                  integrator's check  area
+tile's LEF with its M1 obstruction 0.027 um further north  integrator's check  overhang
+tile's LEF with ``clk`` reaching 0.027 um past its edge    integrator's check  overhang
+tile's GDS with a shape 0.027 um past the north edge       integrator's check  overhang
+tile's folder with a per-mode SDC, one SDC of FF missing   integrator's check  files
+=========================================================  ==================  ========
 
 9. Limits of the Views
 ======================
@@ -263,22 +332,33 @@ Input                  AHB-Lite
 ``ahb_trans[0]``       HTRANS[0]
 =====================  ============
 
+Up to release 1.0 the top's rows touched its north and south die edges, so
+its drawing reached 0.027 um beyond the outline on 21 GDS layers, its
+obstructions of every layer covered that margin, and its VDD and VSS pins
+reached 0.009 um beyond it on M1 and M2. Its core now starts one row inside
+both edges (Design Specification, section 8.2), and its drawing, pins and
+obstructions lie within the outline (run handoff-20261224T172847Z, on the
+layout of run d10).
+
 The check reports the points below without failing on them (run
-handoff-20261224T105639Z).
+handoff-20261224T172847Z).
 
 - The LEF has no SYMMETRY statement, so a placer that honours it will not
   flip or rotate the macro.
-- The drawing reaches up to 0.027 um beyond the outline on the north and
-  south edges (wires on M5 to M7, and the M1, M2 and M9 supply shapes by
-  0.009 um), and the obstructions of every layer cover that margin.
-  Abutting cells or macros need that clearance.
 - Every pin lies inside the obstruction of its own layer, the M9 supply
   straps included. A router must reach the pins from their own shapes.
 - The supply pins include the M1 and M2 rails besides the M8 and M9 straps.
   The chip's grid connects to the M9 straps (section 5).
-- The Liberty area is the macro's cell area, 73,926.5 um2, and not its
-  outline of 140,961.8 um2.
 - The hand-off SPEF is the flow's extraction of the final database. The
   sign-off command extracts its own, and its files of SS, FF and TT are one
   extraction too.
 
+Because OpenSTA takes a reference pin's late arrival for the setup of an
+output and its early arrival for the hold, the sign-off command times each
+output against a clock that is half the pin's spread away from the mean
+arrival that the budgets name, and each input half that spread the other
+way. That is 17.3 ps at SS and 9.1 ps at FF on the tile's ``clk``, and
+36.3 ps and 22.8 ps on the top's. The outputs are timed the more lenient
+way in both checks and the inputs the stricter way. The hand-off files keep
+the sign-off command's timing, so a chip team that splits a path between the
+macro's budget and its own should allow for that spread.

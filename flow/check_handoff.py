@@ -11,7 +11,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-GRID = 0.001          # um, the database unit
+GRID = 0.001            # um, the database unit
+AREA_TOLERANCE = 0.01   # um2, against the Liberty's rounding
 CORNERS = ("SS", "FF")
 
 # Bits of each top port that one tile, or one row of tiles, takes
@@ -106,6 +107,11 @@ def covered(boxes, outline):
     return area / ((x1 - x0) * (y1 - y0))
 
 
+def overhang(box, outline):
+    """How far a box reaches beyond the outline, or how far inside it stays (negative)."""
+    return max(outline[0] - box[0], outline[1] - box[1], box[2] - outline[2], box[3] - outline[3])
+
+
 def side_of(box, width, height):
     sides = set()
     if box[0] <= GRID / 2:
@@ -117,6 +123,10 @@ def side_of(box, width, height):
     if box[3] >= height - GRID / 2:
         sides.add("north")
     return sides
+
+
+def gds_order(name):
+    return tuple(int(number) for number in name.split("/"))
 
 
 # ------------------------------------------------------------------------------
@@ -317,6 +327,8 @@ def main():
     parser.add_argument("--tile-lef", help="the tile's LEF, for the top's stream pins")
     parser.add_argument("--gds", help="GDS of the level, for its top cell and extent")
     parser.add_argument("--gds-cell", action="append", default=[], help="cell the GDS must draw")
+    parser.add_argument("--folder", help="hand-off folder, for its list of files")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes with an SDC at each corner")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -334,11 +346,26 @@ def main():
     inputs = [args.lef, args.floorplan] + list(libs.values())
     inputs += [path for path in (args.netlist, args.config, args.gds, args.tile_lef) if path]
     missing = [path for path in inputs if not Path(path).is_file()]
+    missing += [args.folder] if args.folder and not Path(args.folder).is_dir() else []
     missing += [f"Liberty of {corner}" for corner in CORNERS if corner not in libs]
     if missing:
         text = "hand-off check: missing inputs\n" + "".join(f"  {path}\n" for path in missing) + "verdict FAIL inputs\n"
         Path(args.report).write_text(text)
         sys.exit(text)
+
+    # Files of the folder
+    if args.folder:
+        wanted = {f"{args.design}.{kind}" for kind in ("gds", "lef", "v")}
+        wanted |= {f"{args.design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")}
+        wanted |= {f"{args.design}_{mode}_{corner}.sdc" for mode in args.modes for corner in CORNERS}
+        present = {path.name for path in Path(args.folder).iterdir() if path.is_file()} - {"manifest.csv"}
+        lines.append(f"folder {args.folder}: {len(wanted & present)} of {len(wanted)} hand-off files, "
+                     f"{len(present - wanted)} others")
+        if wanted - present:
+            fail("files", f"missing from the folder: {' '.join(sorted(wanted - present))}")
+        if present - wanted:
+            fail("files", f"not a hand-off file: {' '.join(sorted(present - wanted))}")
+        lines.append("")
 
     # LEF
     lines.append(f"LEF {args.lef}")
@@ -459,15 +486,26 @@ def main():
             lines.append(f"OBS on {layer:<3} {len(boxes):5d} shapes, {share:8.4%} of the outline")
             if share < 1 - 1e-6:
                 fail("obs", f"{layer} is not blocked over the whole outline ({share:.4%})")
+
+        # Shapes beyond the outline
         beyond = {}
         for layer, boxes in sorted(macro["obs"].items()):
-            reach = [min(box[0] for box in boxes), min(box[1] for box in boxes),
-                     max(box[2] for box in boxes), max(box[3] for box in boxes)]
-            distance = max(-reach[0], -reach[1], reach[2] - outline[2], reach[3] - outline[3])
+            distance = max(overhang(box, outline) for box in boxes)
             if distance > GRID / 2:
                 beyond.setdefault(round(distance, 3), []).append(layer)
         for distance, layers in sorted(beyond.items()):
-            note(f"OBS reaches {distance:.3f} um beyond the outline on {' '.join(layers)}")
+            fail("overhang", f"OBS reaches {distance:.3f} um beyond the outline on {' '.join(layers)}")
+        sticking = {}
+        for name, pin in macro["pins"].items():
+            for layer, box in pin["shapes"]:
+                distance = overhang(box, outline)
+                if distance > GRID / 2:
+                    sticking[name] = max(sticking.get(name, 0.0), distance)
+        if sticking:
+            fail("overhang", f"{len(sticking)} pins reach up to {max(sticking.values()):.3f} um beyond the outline: "
+                             f"{' '.join(sorted(sticking)[:8])}")
+        if not beyond and not sticking:
+            lines.append("OBS and pins: no shape beyond the outline")
         under = sorted({layer for pin in macro["pins"].values() for layer, box in pin["shapes"]
                         if any(o[0] <= box[0] and o[1] <= box[1] and o[2] >= box[2] and o[3] >= box[3]
                                for o in macro["obs"].get(layer, []))})
@@ -519,9 +557,18 @@ def main():
                 if box.left > GRID / 2 or box.bottom > GRID / 2 or box.right < macro["size"][0] - GRID / 2 \
                         or box.top < macro["size"][1] - GRID / 2:
                     fail("gds", "the drawing does not reach the LEF outline")
-                distance = max(-box.left, -box.bottom, box.right - macro["size"][0], box.top - macro["size"][1])
+                outline = (0.0, 0.0, macro["size"][0], macro["size"][1])
+                distance = overhang((box.left, box.bottom, box.right, box.top), outline)
                 if distance > GRID / 2:
-                    note(f"the drawing reaches {distance:.3f} um beyond the LEF outline")
+                    layers = []
+                    for index in layout.layer_indexes():
+                        extent = layout.top_cells()[0].dbbox_per_layer(index)
+                        if not extent.empty() and \
+                                overhang((extent.left, extent.bottom, extent.right, extent.top), outline) > GRID / 2:
+                            info = layout.get_info(index)
+                            layers.append(f"{info.layer}/{info.datatype}")
+                    fail("overhang", f"the drawing reaches {distance:.3f} um beyond the LEF outline on "
+                                     f"{len(layers)} GDS layers: {' '.join(sorted(layers, key=gds_order))}")
 
     # Liberty at each corner
     unread = unread_inputs(args.config)
@@ -544,9 +591,18 @@ def main():
         lines.append(f"library {library.args[0]}, nom_voltage {first(library, 'nom_voltage')}, "
                      f"nom_temperature {first(library, 'nom_temperature')}, {len(pins)} pins, "
                      f"pg_pins {' '.join(sorted(pg)) or 'none'}")
-        area = float(first(cells[0], "area", "0") or 0)
-        if macro and abs(area - macro["size"][0] * macro["size"][1]) > 0.01 * area:
-            note(f"{corner}: Liberty area {area:,.1f} um2, outline {macro['size'][0] * macro['size'][1]:,.1f} um2")
+        try:
+            area = float(first(cells[0], "area"))
+        except (TypeError, ValueError):
+            area = None
+        if area is None:
+            fail("area", f"{corner}: the cell has no area")
+        elif macro:
+            footprint = macro["size"][0] * macro["size"][1]
+            if abs(area - footprint) > AREA_TOLERANCE:
+                fail("area", f"{corner}: Liberty area {area:,.3f} um2, not the outline's {footprint:,.3f} um2")
+            else:
+                lines.append(f"{corner}: area {area:,.3f} um2, the outline's")
         signals = {name: pin for name, pin in pins.items() if name not in ("VDD", "VSS") and name not in pg}
         if lef_signals:
             absent = sorted(set(lef_signals) - set(signals))

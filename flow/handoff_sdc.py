@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# handoff_sdc.py : stand-alone hand-off SDC and its timing check
+# handoff_sdc.py : hand-off SDC of each mode and corner, and its check
 # ==============================================================================
 
 import argparse
+import concurrent.futures
 import os
 import pathlib
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -14,8 +16,9 @@ import textwrap
 import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from flat_timing import CORNERS, LIB_FILES  # noqa: E402
+from flat_timing import LIB_FILES  # noqa: E402
 
+CORNERS = ["SS", "FF"]
 CHECKS = ["setup", "hold"]
 GROUPS = ["all", "inputs", "outputs"]
 
@@ -23,43 +26,59 @@ HELPER_SOURCE = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
 ARRIVAL_SET = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 HELPER_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|^\s*source\s", re.M)
 BANNER = re.compile(r"\A# =+\n# [^\n]*\n# =+\n")
+PORT_DELAY = re.compile(r"^(?P<lead>\s*(?P<command>set_input_delay|set_output_delay)\s+)\{\*\}\$(?P<variable>\w+)\s+"
+                        r"(?P<side>-min|-max)\s+(?P<value>\S+)(?P<rest>.*)$")
 
 
-def corner_libs(corner, vts, macro_libs):
+def cell_libs(corner, vts):
     lib_dir = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
-    libs = [lib_dir / name.format(vt=vt, corner=CORNERS[corner]) for vt in vts for name in LIB_FILES]
-    return libs + [pathlib.Path(path) for path in macro_libs.get(corner, [])]
+    return [lib_dir / name.format(vt=vt, corner=corner) for vt in vts for name in LIB_FILES]
+
+
+def pairs_of(entries, what):
+    found = {}
+    for entry in entries:
+        key, equals, value = entry.partition("=")
+        if not equals or not key or not value:
+            sys.exit(f"hand-off SDC: {what} '{entry}' is not KEY=VALUE")
+        found.setdefault(key, []).append(value)
+    return found
+
+
+def version(exe):
+    try:
+        run = subprocess.run([exe, "-version"], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired):
+        return "unknown version"
+    words = (run.stdout + run.stderr).split()
+    return words[0] if words else "unknown version"
 
 
 # ------------------------------------------------------------------------------
 # One timer session
 # ------------------------------------------------------------------------------
-def run_session(args, log, sdc, corners, arrivals, tree_flag, pins=()):
-    env = dict(os.environ, HANDOFF_ODB=args.odb, HANDOFF_SPEF=args.spef, HANDOFF_SDC=str(sdc),
-               HANDOFF_CORNERS=" ".join(corners), HANDOFF_ARRIVALS=" ".join(arrivals),
-               HANDOFF_PINS=" ".join(pins),
-               HANDOFF_TREE_FLAG="1" if tree_flag else "0")
-    for corner in corners:
-        env[f"HANDOFF_LIBS_{corner}"] = " ".join(str(lib) for lib in corner_libs(corner, args.vts, args.macro_libs))
+def run_session(args, exe, log, settings):
+    env = dict(os.environ, HANDOFF_DEF="", HANDOFF_LEFS="", HANDOFF_NETLIST="", HANDOFF_DESIGN=args.design,
+               HANDOFF_ARRIVALS="", HANDOFF_TREE_FLAG="0")
+    env.update(settings)
     start = time.monotonic()
     with open(log, "w") as handle:
-        process = subprocess.Popen(
-            [args.exe, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", args.script],
-            stdout=handle, stderr=subprocess.STDOUT, env=env, start_new_session=True)
+        process = subprocess.Popen([exe, "-no_init", "-no_splash", "-threads", "1", "-exit", args.script],
+                                   stdout=handle, stderr=subprocess.STDOUT, env=env, start_new_session=True)
         try:
             code = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
             code = "timeout"
-    result = parse(log.read_text())
+    result = parse(log.read_text(errors="replace"))
     result.update(code=code, seconds=time.monotonic() - start, log=log)
     return result
 
 
 def parse(text):
-    result = {"annotation": None, "helper": None, "arrivals": {}, "means": {}, "pins": {}, "slack": {},
-              "end": False, "unparsed": []}
+    result = {"annotation": None, "helper": None, "arrivals": {}, "means": {}, "slack": {}, "endpoints": {},
+              "references": {}, "end": False, "unparsed": []}
     for line in text.splitlines():
         if not line.startswith("HANDOFF "):
             continue
@@ -72,13 +91,16 @@ def parse(text):
             elif words[0] == "arrival":
                 pin = None if words[3] == "none" else (int(words[3]), " ".join(words[4:]))
                 result["arrivals"][words[1]] = (words[2], pin)
-            elif words[0] == "pin":
-                result["pins"][words[1]] = None if words[2] == "none" else (float(words[2]), float(words[3]))
             elif words[0] == "mean":
-                result["means"][(words[1], words[2])] = float(words[3])
+                result["means"][words[1]] = float(words[2])
             elif words[0] == "slack":
-                value = None if words[4] == "none" else float(words[4])
-                result["slack"][(words[1], words[2], words[3])] = value
+                result["slack"][(words[1], words[2])] = None if words[3] == "none" else float(words[3])
+            elif words[0] == "endpoint":
+                ends = result["endpoints"].setdefault((words[1], words[2]), {})
+                name = " ".join(words[4:])
+                ends[name] = min(float(words[3]), ends.get(name, float("inf")))
+            elif words[0] == "reference":
+                result["references"][words[1]] = (float(words[2]), float(words[3]))
             elif words[0] == "end":
                 result["end"] = True
             else:
@@ -88,7 +110,7 @@ def parse(text):
     return result
 
 
-def session_faults(result, corners, name):
+def session_faults(result, name):
     faults = []
     if result["code"] == "timeout":
         faults.append(f"{name}: no result within the time limit ({result['log']})")
@@ -102,11 +124,10 @@ def session_faults(result, corners, name):
     elif result["annotation"] != (0, 0):
         faults.append(f"{name}: {result['annotation'][0]} loaded drivers without parasitics, "
                       f"{result['annotation'][1]} in part")
-    for corner in corners:
-        for check in CHECKS:
-            for group in GROUPS:
-                if (corner, check, group) not in result["slack"]:
-                    faults.append(f"{name}: no {check} slack of {group} at {corner}")
+    for check in CHECKS:
+        for group in GROUPS:
+            if (check, group) not in result["slack"]:
+                faults.append(f"{name}: no {check} slack of {group}")
     return faults
 
 
@@ -117,25 +138,35 @@ def arrival_variables(text):
     return {found.group(1): found.group(2) for found in map(ARRIVAL_SET.match, text.splitlines()) if found}
 
 
-def write_handoff(project, target, design, mode, source, odb, arrivals, means):
-    """The project's SDC with its reference pins written out."""
+def write_handoff(project, target, design, mode, corner, source, layout, references):
+    """The project's SDC with the clock arrival of one corner written out."""
     text = project.read_text()
     variables = arrival_variables(text)
     lines = []
     for line in text.splitlines():
         if HELPER_SOURCE.match(line):
-            lines.append("# The reference pins below are the register clock pins nearest the mean")
-            lines.append("# clock arrival at SS and FF on the routed layout. Mean arrival:")
-            for clock in sorted({clock for clock, _ in arrivals.values()}):
-                figures = ", ".join(f"{means[(clock, corner)]:.1f} ps at {CORNERS[corner]}"
-                                    for corner in CORNERS if (clock, corner) in means)
-                lines.append(f"#   {clock}: {figures}")
-            lines.append("set_propagated_clock [all_clocks]")
+            lines += ["# Each budget counts from the clock arrival at the register clock pin nearest",
+                      f"# the mean arrival at {corner}. That arrival is written out as figures of {corner},",
+                      "# a -max from the pin's late arrival and a -min from its early one, as the",
+                      "# sign-off timer applies a -reference_pin. The other corner has its own file.",
+                      "set_propagated_clock [all_clocks]"]
             continue
-        if ARRIVAL_SET.match(line):
+        found = ARRIVAL_SET.match(line)
+        if found:
+            variable = found.group(1)
+            clock, pin, mean, early, late = references[variable]
+            lines += [f"# {clock}: {pin}, mean arrival of the registers {mean:.1f} ps",
+                      f"set {variable}_early {early:8.3f}",
+                      f"set {variable}_late  {late:8.3f}"]
             continue
-        for variable, (clock, pin) in arrivals.items():
-            line = line.replace("{*}$" + variable, f"-clock {clock} -reference_pin [get_pins {{{pin}}}]")
+        delay = PORT_DELAY.match(line)
+        if delay and delay.group("variable") in references:
+            variable = delay.group("variable")
+            side = "late" if delay.group("side") == "-max" else "early"
+            sign = "+" if delay.group("command") == "set_input_delay" else "-"
+            value = f"[expr {{{delay.group('value')} {sign} ${variable}_{side}}}]"
+            line = (f"{delay.group('lead')}-clock {references[variable][0]} {delay.group('side')} {value}"
+                    f"{delay.group('rest')}")
         lines.append(line)
     body = "\n".join(lines) + "\n"
 
@@ -145,14 +176,126 @@ def write_handoff(project, target, design, mode, source, odb, arrivals, means):
         raise ValueError(f"{target.name} still names {' '.join(sorted(set(leftover)))}")
 
     body = BANNER.sub("", body).lstrip("\n")
-    note = textwrap.fill(f"Generated by flow/handoff_sdc.py from {source} and the routed layout {odb}. "
-                         "It reads alone, with the reference pins that the project's constraints resolve "
-                         "on that layout written out.", width=76, break_on_hyphens=False)
+    note = textwrap.fill(f"Generated by flow/handoff_sdc.py from {source} and the routed layout {layout}, "
+                         f"for corner {corner} alone. It reads alone, with the clock arrivals that the "
+                         f"project's constraints take at {corner} written out as figures.", width=76,
+                         break_on_hyphens=False)
     banner = ("# " + "=" * 78 + "\n"
-              f"# {target.name} : hand-off constraints of {design}, mode {mode}\n"
+              f"# {target.name} : hand-off constraints of {design}, mode {mode} at {corner}\n"
               "# " + "=" * 78 + "\n\n"
               + "".join(f"# {line}\n" for line in note.splitlines()) + "\n")
     target.write_text(banner + body)
+
+
+# ------------------------------------------------------------------------------
+# One mode at one corner
+# ------------------------------------------------------------------------------
+def run_pair(args, mode, corner, project, source, given):
+    """Project's timing, hand-off SDC and its timing, with this corner alone."""
+    lines = [f"== mode {mode} at {corner} " + "=" * (62 - len(mode) - len(corner))]
+    failures = []
+
+    def fail(reason, text):
+        failures.append(reason)
+        lines.append(f"FAIL {text}")
+
+    work = args.work
+    variables = arrival_variables(project.read_text())
+    if not variables:
+        fail("helper", f"{project} sets no budget from the mean clock arrival")
+    project_libs = [str(lib) for lib in cell_libs(corner, args.vts)] + args.macro_libs.get(corner, [])
+    handoff_libs = [str(lib) for lib in cell_libs(corner, args.vts)] + args.handoff_macro_libs.get(corner, [])
+
+    # The project's constraints with the helper, as sign-off reads them
+    ours = run_session(args, args.project_exe, work / f"{mode}_{corner}_project.log",
+                       {"HANDOFF_LIBS": " ".join(project_libs), "HANDOFF_LEFS": " ".join(args.lef),
+                        "HANDOFF_DEF": args.def_file, "HANDOFF_SPEF": args.spef, "HANDOFF_SDC": str(project),
+                        "HANDOFF_ARRIVALS": " ".join(variables), "HANDOFF_TREE_FLAG": "1"})
+    faults = session_faults(ours, "project")
+    if ours["helper"] != "present":
+        faults.append("project: the project's SDC did not load the sign-off helper")
+    references = {}
+    for variable, clock in variables.items():
+        entry = ours["arrivals"].get(variable)
+        if entry is None or entry[1] is None:
+            faults.append(f"no reference pin for {variable} ({clock}); is the clock tree built?")
+        elif entry[1][0] != 1:
+            faults.append(f"reference pin {entry[1][1]} matches {entry[1][0]} pins")
+        elif clock not in ours["means"] or variable not in ours["references"]:
+            faults.append(f"no mean arrival of {clock} or no arrival at {entry[1][1]}")
+        else:
+            early, late = ours["references"][variable]
+            references[variable] = (clock, entry[1][1], ours["means"][clock], early, late)
+            lines.append(f"reference pin of {clock:<10} at {corner}: {entry[1][1]}, early {early:.3f} ps, "
+                         f"late {late:.3f} ps, mean of the registers {ours['means'][clock]:.1f} ps")
+    for fault in faults:
+        fail("session", fault)
+    if faults:
+        return lines, failures, [], None
+
+    if given:
+        handoff = pathlib.Path(given)
+        lines.append(f"hand-off SDC {handoff} (given)")
+    else:
+        handoff = pathlib.Path(args.out_dir) / f"{args.design}_{mode}_{corner}.sdc"
+        try:
+            write_handoff(project, handoff, args.design, mode, corner, source, args.def_file, references)
+        except ValueError as error:
+            fail("sdc", str(error))
+            return lines, failures, [], None
+        lines.append(f"hand-off SDC {handoff}")
+    leftover = sorted(set(HELPER_WORDS.findall(handoff.read_text())))
+    if leftover:
+        fail("alone", f"{handoff.name} still names {' '.join(leftover)}")
+
+    # The hand-off files alone, as an integrator reads them
+    theirs = run_session(args, args.handoff_exe, work / f"{mode}_{corner}_handoff.log",
+                         {"HANDOFF_LIBS": " ".join(handoff_libs), "HANDOFF_NETLIST": args.netlist,
+                          "HANDOFF_SPEF": args.handoff_spef[corner], "HANDOFF_SDC": str(handoff)})
+    for fault in session_faults(theirs, "hand-off"):
+        fail("session", fault)
+    if theirs["helper"] != "absent":
+        fail("alone", "the hand-off SDC loaded the sign-off helper")
+
+    # Worst slack of each kind, then every endpoint of the paths from the
+    # inputs and every output, so that no port path hides behind the worst
+    table = []
+    largest = 0.0
+    for check in CHECKS:
+        for group in GROUPS:
+            mine, other = ours["slack"].get((check, group)), theirs["slack"].get((check, group))
+            delta = None if mine is None or other is None else other - mine
+            if delta is None and (mine, other) != (None, None):
+                verdict = "FAIL"
+            else:
+                verdict = "PASS" if delta is None or abs(delta) <= args.tolerance else "FAIL"
+                largest = max(largest, abs(delta or 0.0))
+            if verdict == "FAIL":
+                failures.append("timing")
+            table.append((mode, corner, check, group, mine, other, delta, verdict))
+    for check in CHECKS:
+        for group in GROUPS[1:]:
+            mine = ours["endpoints"].get((check, group), {})
+            other = theirs["endpoints"].get((check, group), {})
+            alone = sorted(set(mine) ^ set(other))
+            if alone:
+                fail("timing", f"{check} {group}: {len(alone)} endpoints timed on one side only: "
+                               f"{' '.join(alone[:6])}")
+            if not mine and ours["slack"].get((check, group)) is not None:
+                fail("timing", f"{check} {group}: a worst slack but no endpoint listed")
+            shared = sorted(set(mine) & set(other), key=lambda name: -abs(other[name] - mine[name]))
+            if not shared:
+                continue
+            worst = shared[0]
+            delta = other[worst] - mine[worst]
+            largest = max(largest, abs(delta))
+            lines.append(f"{check:<5} {group:<7} {len(shared):5d} endpoints, largest difference {delta:+.2f} ps "
+                         f"at {worst}")
+            over = [name for name in shared if abs(other[name] - mine[name]) > args.tolerance]
+            if over:
+                fail("timing", f"{check} {group}: {len(over)} endpoints differ by more than {args.tolerance:.2f} ps")
+    lines.append(f"sessions {ours['seconds']:.0f} s and {theirs['seconds']:.0f} s")
+    return lines, failures, table, largest
 
 
 # ------------------------------------------------------------------------------
@@ -160,168 +303,101 @@ def write_handoff(project, target, design, mode, source, odb, arrivals, means):
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--exe", required=True, help="OpenROAD-compatible executable")
+    parser.add_argument("--project-exe", required=True, help="timer of the project's side, as sign-off runs it")
+    parser.add_argument("--handoff-exe", required=True, help="timer of the hand-off side, as an integrator runs it")
     parser.add_argument("--script", default=str(pathlib.Path(__file__).with_name("handoff_timing.tcl")))
     parser.add_argument("--design", required=True)
-    parser.add_argument("--odb", required=True, help="routed database")
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro abstracts")
+    parser.add_argument("--spef", required=True, help="the flow's extraction of the routed layout")
+    parser.add_argument("--netlist", required=True, help="hand-off netlist")
+    parser.add_argument("--handoff-spef", action="append", required=True, metavar="CORNER=SPEF")
     parser.add_argument("--vts", nargs="+", default=["LVT", "RVT", "SLVT"])
     parser.add_argument("--macro-lib", action="append", default=[], metavar="CORNER=LIB")
+    parser.add_argument("--handoff-macro-lib", action="append", default=[], metavar="CORNER=LIB")
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC",
                         help="the project's SDC of a mode, one file")
     parser.add_argument("--source", action="append", default=[], metavar="NAME=SDC",
                         help="the committed SDC that the mode's file comes from, for the header")
+    parser.add_argument("--corner", action="append", choices=CORNERS)
     parser.add_argument("--out-dir", required=True, help="folder of the hand-off SDCs")
-    parser.add_argument("--check", action="append", default=[], metavar="NAME=SDC",
-                        help="judge this hand-off SDC of a mode instead of writing one")
-    parser.add_argument("--tolerance", type=float, default=1.0,
-                        help="largest slack difference in ps with both corners in one session")
-    parser.add_argument("--corner-tolerance", type=float, default=8.0,
-                        help="largest slack difference in ps with one corner a session")
+    parser.add_argument("--check", action="append", default=[], metavar="MODE:CORNER=SDC",
+                        help="judge this hand-off SDC instead of writing one, and only this pair")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="largest slack difference in ps")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
     parser.add_argument("--timeout", type=float, default=900)
     args = parser.parse_args()
 
-    args.macro_libs = {}
-    for entry in args.macro_lib:
-        corner, _, path = entry.partition("=")
-        args.macro_libs.setdefault(corner, []).append(path)
-    modes = dict(entry.split("=", 1) for entry in args.mode)
-    sources = dict(entry.split("=", 1) for entry in args.source)
-    checks = dict(entry.split("=", 1) for entry in args.check)
+    args.macro_libs = pairs_of(args.macro_lib, "macro Liberty")
+    args.handoff_macro_libs = pairs_of(args.handoff_macro_lib, "hand-off macro Liberty")
+    args.handoff_spef = {corner: paths[-1] for corner, paths in pairs_of(args.handoff_spef, "SPEF").items()}
+    modes = {name: pathlib.Path(paths[-1]) for name, paths in pairs_of(args.mode, "mode").items()}
+    sources = {name: paths[-1] for name, paths in pairs_of(args.source, "source").items()}
+    checks = {}
+    for key, paths in pairs_of(args.check, "check").items():
+        mode, _, corner = key.partition(":")
+        checks[(mode, corner)] = paths[-1]
+    corners = args.corner or CORNERS
+    pairs = list(checks) if checks else [(mode, corner) for mode in modes for corner in corners]
+
     report = pathlib.Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    work = report.with_suffix("")
-    work.mkdir(parents=True, exist_ok=True)
-    out_dir = pathlib.Path(args.out_dir)
-    out_dir.mkdir(parents=True, exist_ok=True)
+    args.work = report.with_suffix("")
+    args.work.mkdir(parents=True, exist_ok=True)
+    for log in args.work.glob("*.log"):
+        log.unlink()
+    pathlib.Path(args.out_dir).mkdir(parents=True, exist_ok=True)
 
     # Inputs
-    inputs = [args.odb, args.spef, args.script, args.exe] + list(modes.values()) + list(checks.values())
-    for corner in CORNERS:
-        inputs += [str(lib) for lib in corner_libs(corner, args.vts, args.macro_libs)]
-    missing = [path for path in inputs if not path or not pathlib.Path(path).is_file()]
-    unknown = sorted(set(checks) - set(modes))
-    if missing or unknown:
+    inputs = [args.def_file, args.spef, args.netlist, args.script] + args.lef + [str(path) for path in modes.values()]
+    inputs += list(checks.values())
+    for corner in {corner for _, corner in pairs}:
+        inputs += [str(lib) for lib in cell_libs(corner, args.vts)]
+        inputs += args.macro_libs.get(corner, []) + args.handoff_macro_libs.get(corner, [])
+        inputs.append(args.handoff_spef.get(corner, f"hand-off SPEF of {corner}"))
+    missing = [path for path in inputs if not pathlib.Path(path).is_file()]
+    missing += [f"timer {exe}" for exe in (args.project_exe, args.handoff_exe) if not shutil.which(exe)]
+    missing += [f"mode {mode} has no project SDC" for mode, _ in pairs if mode not in modes]
+    missing += [f"corner {corner} is neither SS nor FF" for _, corner in pairs if corner not in CORNERS]
+    if missing:
         text = ("hand-off SDC: missing inputs\n" + "".join(f"  {path}\n" for path in missing)
-                + "".join(f"  mode {name} has no project SDC\n" for name in unknown) + "verdict FAIL inputs\n")
+                + "verdict FAIL inputs\n")
         report.write_text(text)
         sys.exit(text)
 
-    lines = [f"design {args.design}, layout {args.odb}", f"SPEF {args.spef}",
-             f"tolerance {args.tolerance:.1f} ps with both corners in a session, "
-             f"{max(args.tolerance, args.corner_tolerance):.1f} ps with one", ""]
+    lines = [f"design {args.design}, layout {args.def_file}",
+             f"project's side: {args.project_exe} {version(args.project_exe)}, routed layout, SPEF {args.spef}, "
+             "the project's SDC with the sign-off helper",
+             f"hand-off side: {args.handoff_exe} {version(args.handoff_exe)}, netlist {args.netlist}, "
+             "hand-off SPEF and SDC",
+             f"one corner a session, limit {args.tolerance:.2f} ps on every worst slack and port endpoint", ""]
     failures = []
+    table = []
+    largest = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(run_pair, args, mode, corner, modes[mode], sources.get(mode, str(modes[mode])),
+                               checks.get((mode, corner))) for mode, corner in pairs]
+        for (mode, corner), future in zip(pairs, futures):
+            pair_lines, pair_failures, pair_table, pair_largest = future.result()
+            reasons = " ".join(sorted(set(pair_failures)))
+            lines += pair_lines + [f"pair {mode} {corner}: {'FAIL ' + reasons if reasons else 'PASS'}", ""]
+            failures += pair_failures
+            table += pair_table
+            largest[(mode, corner)] = pair_largest
 
-    def fail(reason, text):
-        failures.append(reason)
-        lines.append(f"FAIL {text}")
-
-    for mode, project in modes.items():
-        project = pathlib.Path(project)
-        lines.append(f"== mode {mode} " + "=" * 64)
-        variables = arrival_variables(project.read_text())
-        if not variables:
-            fail("helper", f"{mode}: {project} sets no budget from the mean clock arrival")
-
-        # Reference pins from both corners at once, as the helper picks them
-        resolved = run_session(args, work / f"{mode}_resolve.log", project, list(CORNERS), list(variables), True)
-        faults = session_faults(resolved, CORNERS, f"{mode} resolve")
-        arrivals = {}
-        for variable, clock in variables.items():
-            entry = resolved["arrivals"].get(variable)
-            if entry is None or entry[1] is None:
-                faults.append(f"{mode}: no reference pin for {variable} ({clock}); is the clock tree built?")
-            elif entry[1][0] != 1:
-                faults.append(f"{mode}: reference pin {entry[1][1]} matches {entry[1][0]} pins")
-            else:
-                arrivals[variable] = (clock, entry[1][1])
-                lines.append(f"reference pin of {clock:<10} {entry[1][1]}")
-        order = list(CORNERS)
-        for (clock, corner), mean in sorted(resolved["means"].items(), key=lambda item: (item[0][0], order.index(item[0][1]))):
-            lines.append(f"mean arrival of {clock:<10} {mean:8.1f} ps at {CORNERS[corner]}")
-        for fault in faults:
-            fail("session", fault)
-        if faults:
-            lines.append("")
-            continue
-
-        # Hand-off SDC
-        if mode in checks:
-            handoff = pathlib.Path(checks[mode])
-            lines.append(f"hand-off SDC {handoff} (given)")
-        else:
-            handoff = out_dir / f"{args.design}_{mode}.sdc"
-            try:
-                write_handoff(project, handoff, args.design, mode, sources.get(mode, str(project)),
-                              args.odb, arrivals, resolved["means"])
-            except ValueError as error:
-                fail("sdc", f"{mode}: {error}")
-                lines.append("")
-                continue
-            lines.append(f"hand-off SDC {handoff}")
-        leftover = sorted(set(HELPER_WORDS.findall(handoff.read_text())))
-        if leftover:
-            fail("alone", f"{mode}: {handoff.name} still names {' '.join(leftover)}")
-
-        # Both SDCs with both corners in one session, as the flow reads them,
-        # then a corner a session, as sign-off reads them. Alone at a corner the
-        # helper may pick another register, whose arrival and clock
-        # reconvergence credit differ, so those rows have a limit of their own.
-        sessions = [("both", list(CORNERS))] + [(corner, [corner]) for corner in CORNERS]
-        chosen = [pin for _, pin in arrivals.values()]
-        table = []
-        for label, corners in sessions:
-            limit = args.tolerance if label == "both" else max(args.tolerance, args.corner_tolerance)
-            if label == "both":
-                project_result = resolved
-            else:
-                project_result = run_session(args, work / f"{mode}_{label}_project.log", project, corners,
-                                             list(variables), True, chosen)
-                for fault in session_faults(project_result, corners, f"{mode} {label} project"):
-                    fail("session", fault)
-                for variable, (clock, pin) in arrivals.items():
-                    own = project_result["arrivals"].get(variable, (clock, None))[1]
-                    theirs = project_result["pins"].get(pin)
-                    mine = project_result["pins"].get(own[1]) if own else None
-                    if theirs is None or mine is None:
-                        fail("session", f"{mode} {label}: no clock arrival at the reference pins of {clock}")
-                        continue
-                    offset = max(abs(a - b) for a, b in zip(mine, theirs))
-                    lines.append(f"{CORNERS[label]} alone: {clock} reference pin {own[1]}, arrival "
-                                 f"{offset:.2f} ps from the hand-off pin's")
-            handoff_result = run_session(args, work / f"{mode}_{label}_handoff.log", handoff, corners, [], False)
-            for fault in session_faults(handoff_result, corners, f"{mode} {label} hand-off"):
-                fail("session", fault)
-            if handoff_result["helper"] != "absent":
-                fail("alone", f"{mode} {label}: the sign-off helper was loaded by the hand-off SDC")
-            for corner in corners:
-                for check in CHECKS:
-                    for group in GROUPS:
-                        key = (corner, check, group)
-                        table.append((label, key, limit, project_result["slack"].get(key),
-                                      handoff_result["slack"].get(key)))
-
-        lines.append("")
-        lines.append("worst slack (ps); session 'both' holds SS and FF at once, the others one corner")
-        lines.append(f"{'session':<8} {'corner':<6} {'check':<6} {'paths':<8} {'project':>9} {'hand-off':>9} "
-                     f"{'diff':>7} {'limit':>6}  verdict")
-        for label, (corner, check, group), limit, ours, theirs in table:
-            if ours is None and theirs is None:
-                verdict, diff = "PASS", ""
-            elif ours is None or theirs is None:
-                verdict, diff = "FAIL", ""
-            else:
-                delta = theirs - ours
-                verdict = "PASS" if abs(delta) <= limit else "FAIL"
-                diff = f"{delta:+7.2f}"
-            show = [f"{value:9.2f}" if value is not None else f"{'none':>9}" for value in (ours, theirs)]
-            lines.append(f"{label:<8} {CORNERS[corner]:<6} {check:<6} {group:<8} {show[0]} {show[1]} {diff:>7} "
-                         f"{limit:6.2f}  {verdict}")
-            if verdict == "FAIL":
-                failures.append("timing")
-        lines.append("")
+    lines.append("worst slack (ps), each pair in sessions of one corner")
+    lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'paths':<8} {'project':>9} {'hand-off':>9} "
+                 f"{'diff':>7} {'limit':>6}  verdict")
+    for mode, corner, check, group, mine, other, delta, verdict in table:
+        shown = [f"{value:9.2f}" if value is not None else f"{'none':>9}" for value in (mine, other)]
+        diff = f"{delta:+7.2f}" if delta is not None else f"{'':>7}"
+        lines.append(f"{mode:<6} {corner:<6} {check:<6} {group:<8} {shown[0]} {shown[1]} {diff} "
+                     f"{args.tolerance:6.2f}  {verdict}")
+    lines.append("")
+    for (mode, corner), value in largest.items():
+        shown = f"{value:.2f} ps" if value is not None else "not measured"
+        lines.append(f"worst difference {mode} {corner}: {shown}, over the worst slacks and every port endpoint")
 
     reasons = sorted(set(failures))
     lines.append(f"verdict {'FAIL ' + ' '.join(reasons) if reasons else 'PASS'}")

@@ -91,7 +91,10 @@ TOP_VIEWS_SDC ?= $(dir $(TOP_NETLIST))nassa_dsl_views.sdc
 
 views-top: $(TOP_FINAL)/nassa_dsl.lef
 
-$(TOP_FINAL)/nassa_dsl.lef: $(TOP_FINAL)/nassa_dsl.gds $(TOP_VIEWS_SDC)
+$(TOP_OUT)/stamps/views: FLOW_ALWAYS $(TOP_VIEWS_SDC)
+	@$(call flow_stamp,$@,$(TOP_VIEWS_SDC))
+
+$(TOP_FINAL)/nassa_dsl.lef: $(TOP_FINAL)/nassa_dsl.gds $(TOP_OUT)/stamps/views
 	cp $(call orfs_results,nassa_dsl)/6_final.odb $(call orfs_results,nassa_dsl)/6_9_views.odb
 	cp $(call orfs_results,nassa_dsl)/6_final.spef $(call orfs_results,nassa_dsl)/6_9_views.spef
 	cp $(TOP_VIEWS_SDC) $(call orfs_results,nassa_dsl)/6_9_views.sdc
