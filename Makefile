@@ -416,6 +416,66 @@ reset-step-fault:
 	done
 
 # ------------------------------------------------------------------------------
+# Module proofs of the top's surviving mutants
+# ------------------------------------------------------------------------------
+# Mutants 0, 1, 2 and 7 of the top's draw survive the bench. Each is proved
+# to change no output of its module on a miter of the module and a copy that
+# tests/proofs/mutate.py writes from the committed RTL. Mutant 0 holds only
+# under the AHB-Lite bus rule and mutant 7 only under the tile's bank-held
+# rule, which their harnesses assume. The reach task of each harness must
+# reach its cover points under the same assumptions. Every task must end in
+# PASS. Mutant 0 without its rule, mutant 7 without its rule and the caught
+# mutant 23 on mutant 2's miter must each end in FAIL on the equality of the
+# outputs.
+SBY             ?= sby
+PROOF_DIR       := $(BUILD)/proofs
+SURVIVORS       := 0 1 2 7
+SURVIVOR_FAULTS := 0:0:no_rule 7:7:no_rule 2:23:proof
+
+# $(call sby_task,HARNESS,MUTANT,TASK,RUN): one task of a harness on a mutant,
+# leaving its first status word in $$status and its wall time in $$seconds
+define sby_task
+	$(PYTHON) tests/proofs/mutate.py $(2) $(PROOF_DIR)/mutants/$(2) > /dev/null || exit 1; \
+	rm -rf $(PROOF_DIR)/$(4) $(PROOF_DIR)/$(4).log; \
+	start=$$(date +%s.%N); \
+	PROOF_MUTANTS=$(PROOF_DIR)/mutants/$(2) $(SBY) -f -d $(PROOF_DIR)/$(4) tests/proofs/survivor_$(1).sby $(3) \
+	  > $(PROOF_DIR)/$(4).log 2>&1 || true; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	status=$$(awk '{ print $$1; exit }' $(PROOF_DIR)/$(4)/status 2>/dev/null || true); \
+	status=$${status:-ERROR}
+endef
+
+.PHONY: survivor-proofs survivor-proofs-fault
+survivor-proofs:
+	@command -v $(SBY) > /dev/null || { echo "survivor-proofs: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(PROOF_DIR)
+	@rm -f $(PROOF_DIR)/summary.new; \
+	failed=0; \
+	for number in $(SURVIVORS); do \
+	  for task in proof reach; do \
+	    run=survivor_$${number}_$$task; \
+	    $(call sby_task,$$number,$$number,$$task,$$run); \
+	    printf '%-18s %-8s %6s s\n' $$run $$status $$seconds | tee -a $(PROOF_DIR)/summary.new; \
+	    [ $$status = PASS ] || { grep "summary:\|ERROR" $(PROOF_DIR)/$$run.log | tail -5 || true; failed=1; }; \
+	  done; \
+	done; \
+	mv $(PROOF_DIR)/summary.new $(PROOF_DIR)/summary.txt; \
+	exit $$failed
+
+survivor-proofs-fault:
+	@command -v $(SBY) > /dev/null || { echo "survivor-proofs-fault: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(PROOF_DIR)
+	@for fault in $(SURVIVOR_FAULTS); do \
+	  IFS=: read -r harness mutant task <<< "$$fault"; \
+	  run=survivor_$${harness}_mutant_$${mutant}_$$task; \
+	  $(call sby_task,$$harness,$$mutant,$$task,$$run); \
+	  [ $$status = FAIL ] || { echo "survivor-proofs-fault: $$run ended in $$status, not FAIL"; exit 1; }; \
+	  grep -q "failed assertion survivor_$$harness\.outputs_equal " $(PROOF_DIR)/$$run.log || \
+	    { echo "survivor-proofs-fault: $$run did not fail on outputs_equal"; exit 1; }; \
+	  echo "survivor-proofs-fault: $$run fails, as it must ($$seconds s): $$(grep -o 'failed assertion .*' $(PROOF_DIR)/$$run.log | head -1)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
@@ -455,6 +515,7 @@ signoff:
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x reset-step reset-step-fault \
+	  survivor-proofs survivor-proofs-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
@@ -472,7 +533,7 @@ CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top
-CI_LANE_2 := early-top reset-x reset-step reset-step-fault
+CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
@@ -525,6 +586,7 @@ help:
 	@echo "equiv-tile             tile's placed netlist against its RTL"
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "reset-step             resets stepped through the crossings, RTL"
+	@echo "survivor-proofs        module proofs of the top's surviving mutants"
 	@echo "stage-balance          worst path of each datapath stage of the placed tile"
 	@echo "stage-balance-routed   the same on the routed tile, sign-off extraction at SS"
 	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"

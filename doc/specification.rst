@@ -597,3 +597,64 @@ crossings' reset logic pass the bench (no settling count, no hold of the
 status copy while the crossings settle, no block of a configuration take in
 a clear). By reasoning, none of them changes a port in a zero-delay
 simulation with resets of the minimum length.
+
+12.2 Module Proofs of the Top's Surviving Mutants
+-------------------------------------------------
+
+The sign-off command's proofs cannot decide a mutant of the flat top within
+the CPU time that each is given, so seven of the top's mutants survive the
+bench. Four of them, 0, 1, 2 and 7, change no output of their module, and
+``make survivor-proofs`` proves that on a miter of the original module and a
+mutated copy, which ``tests/proofs/mutate.py`` writes at run time from the
+committed RTL. Every output of the two copies is asserted equal in every
+cycle. Both copies start with every register at 0 and their reset asserted
+in the first cycle, and all inputs are free after that, but for the
+interface rule that a harness assumes. A register without a reset therefore
+starts at 0 in both copies, so a difference that would show only from other
+power-up values is not covered. A cover task of each harness shows that the
+assumptions leave the mutated logic reachable. A task passes only when its
+status is PASS; an undecided proof, a time-out (240 s) or a missing tool
+fails it.
+
+========  ====================  ===============================  ================
+Mutant    Module                Assumption                       Method
+========  ====================  ===============================  ================
+0         dsl_ahb_regs          HREADY low while the slave       PDR
+                                holds HREADYOUT low (AHB-Lite)
+1         dsl_sequencer         none                             k-induction, 3
+2         tile_input            none                             PDR
+7         tile_output behind    bank-held rule                   k-induction, 3
+          tile_renormalizer
+========  ====================  ===============================  ================
+
+Mutant 0 loads ``data_word`` in the launch phase of a configuration write.
+The slave holds HREADYOUT low in that phase, and the AHB-Lite bus then
+drives HREADY low (Nassa-DSL Interface Specification, sections 7 and 7.2),
+so no transfer reaches it. Mutant 1 leaves the t coordinate of a finished
+walk unreturned, and the next command reloads it before it is used. Mutant 2
+sets a bit of ``direction_beat`` during the local beats, and the bit is
+cleared before the direction beats. Mutant 7 drops the fit term of one
+mantissa from the saturation flag. A mantissa that does not fit occurs only
+with a clamped exponent, which sets the flag as well, provided that a
+finished bank is neither written nor finished again until the renormalizer
+releases it (section 4.2). The flag of ``tile_output`` alone, with its
+result inputs free, does differ, so the miter includes the renormalizer.
+The proofs of 1 and 7 carry lemmas on internal registers, proved with the
+outputs, so that the induction closes.
+
+``make survivor-proofs-fault`` must see three proofs fail on the equality of
+the outputs: mutant 0 without the AHB-Lite rule, mutant 7 without the
+bank-held rule, and mutant 23, which the bench catches, on the tile_input
+miter.
+
+The other three survivors are not proved. Mutant 11 clocks one accumulator
+gate of tile 0 on the falling edge: in zero-delay simulation the register
+takes the same sum half a cycle early, and the only output it can change is
+bit 32 of tile 0's ``site_out_data`` while ``site_out_valid[0]`` is 0, after
+a compute reset timed to the renormalizer's take of bank 1, a value that the
+interface leaves undefined. Mutant 94 loads a renormalizer's site number
+outside its start cycle, which takes the same number with ``scan_en`` at 0,
+because a bank's number is written only while the bank is free. Mutant 108
+returns tile 7's credit with none used, which needs tile 7 to finish a site
+it was never handed (Nassa-DSL Interface Specification, section 5). Both
+rest on reading the RTL and on simulations not kept in the project.

@@ -244,6 +244,30 @@ give the figure.
      - 644.5 x 218.7 um die
      - `r1_0_release.rst`_
 
+   * - d10
+     - top
+     - ca12f07
+     - sign-off (layout, timing, lvs), top row margin
+     - +24.2
+     - 0
+     - +4.6
+     - 1 track
+     - 0
+     - 644.5 x 219.2 um die
+     - `d10_margin_patience.rst`_
+
+   * - m1
+     - top
+     - 0c4b386
+     - mutants check alone, patience 3: 25 of 30, none decided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `d10_margin_patience.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -257,3 +281,4 @@ give the figure.
 .. _t06_d07_make_signoff.rst: t06_d07_make_signoff.rst
 .. _t07_d08_outline.rst: t07_d08_outline.rst
 .. _r1_0_release.rst: r1_0_release.rst
+.. _d10_margin_patience.rst: d10_margin_patience.rst
