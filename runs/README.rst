@@ -268,6 +268,30 @@ give the figure.
      - -
      - `d10_margin_patience.rst`_
 
+   * - t09
+     - tile
+     - c7e4972
+     - SIGNOFF PASS (make signoff and release run, release 1.1)
+     - +20.2
+     - 0
+     - +8.7
+     - 2 tracks
+     - 0
+     - 61.6 % of 9,824 um2
+     - `r1_1_release.rst`_
+
+   * - d11
+     - top
+     - c7e4972
+     - SIGNOFF OPEN (make signoff), release run not ended at this commit
+     - +24.2
+     - 0
+     - +4.6
+     - 1 track
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_1_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -282,3 +306,4 @@ give the figure.
 .. _t07_d08_outline.rst: t07_d08_outline.rst
 .. _r1_0_release.rst: r1_0_release.rst
 .. _d10_margin_patience.rst: d10_margin_patience.rst
+.. _r1_1_release.rst: r1_1_release.rst

@@ -9,28 +9,27 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 <img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d10)" width="640">
 
-**Release 1.1 is being built from this commit; not signed off.** Release
-1.0 is commit d4f7051 ([runs/r1_0_release.rst](runs/r1_0_release.rst)).
-Since then the top's rows stop one row inside its north and south die
-edges, so its drawing and abstract lie within the outline; the hand-off
-models carry the outline's area and there is one hand-off SDC per mode and
-corner; the floorplan script is split by level, so a top change leaves the
-tile's stages alone; the top's sign-off runs with three times the command's
-time-outs. The tile passes sign-off (run t08, unchanged). The top passes
-every check but its mutants, 25 of 30 caught against 26: the command's
-equivalence proofs cannot decide a mutant of the flat top within the 20 s of
-CPU each is given, and no legal stimulus makes a survivor change a defined
-output. That item stays open under a 'tool:' row in
-[signoff/pending](signoff/pending), with `make survivor-proofs` (module
+**Release 1.1, commit c7e4972. Not signed off.** Release 1.0 is commit
+d4f7051 ([runs/r1_0_release.rst](runs/r1_0_release.rst)). In one `make
+signoff` from a clean clone of c7e4972 (runs t09 and d11, 77 minutes, exit
+0) the tile has SIGNOFF PASS and the top SIGNOFF OPEN: every check of the
+top passed but its mutants, 25 of 30 caught against 26. The command's
+equivalence proofs cannot decide a mutant of the flat top within the 20 s
+of CPU each is given, whatever the patience, and no legal stimulus makes a
+survivor change a defined output. That item stays open under a 'tool:' row
+in [signoff/pending](signoff/pending), with `make survivor-proofs` (module
 proofs of four survivors) standing in, so the design as a whole is not
-signed off.
+signed off. `signoff run --release` gives SIGNOFF PASS at the tile and
+a release run of the top that had not ended at this commit;
+[runs/r1_1_release.rst](runs/r1_1_release.rst) holds both levels' verdict
+tables, the figures, the changes since 1.0 and what was not run. Every own
+check passed and every fault case failed as it must.
 
 ## Targets and results
 
-The tile's figures come from run t08 (release 1.0, layout unchanged), the
-top's from run d10 and the flat figures from `make flat-timing` and `make
-clock-skew` on runs t08 and d10; the records are listed in
-[runs/README.rst](runs/README.rst). The sign-off
+The figures below come from runs t09 and d11 of release 1.1 at commit
+c7e4972 (the tile's layout equals that of release 1.0, the top's that of run
+d10), whose records are listed in [runs/README.rst](runs/README.rst). The sign-off
 command times the top against the tile's Liberty views; `make flat-timing`
 times both levels as one design.
 
@@ -45,15 +44,16 @@ times both levels as one design.
 | tile die area | at most 10,400 um2 | 10,391.2 um2 (100.224 x 103.68 um) | sign-off goals |
 | top die area | at most 150,900 um2 | 141,309.8 um2 (644.544 x 219.24 um) | sign-off goals |
 | tile utilization | 62 % | 61.6 % routed | `make check-routed-tile` |
-| placed cells | about 430,000 | 454,205 in the routed layouts (12 x 36,674 + 14,117) | sign-off placement counts |
+| placed cells | about 430,000 | 453,764 in the routed layouts (12 x 36,674 + 13,676) | sign-off placement counts |
 | SLVT share, tile and total | at most 32 % | 12.3 % and 11.9 % routed | `make vt-share` |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
-| static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.84 % top with the tiles' current | sign-off ir |
-| power, workload at TT | none set | 14.3 mW a tile, 177.0 mW the top with its tiles | sign-off power |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.85 % top with the tiles' current | sign-off ir |
+| power, workload at TT | none set | 14.3 mW a tile, 177.1 mW the top with its tiles | sign-off power |
 | stage balance, arithmetic stages | at least 60 % of the period | 71.7 to 79.0 % on the routed tile at SS | `make stage-balance-routed` |
 | scan chains | 4 per tile, 2N+2 at the top | 4 chains of 1,817 or 1,818 flops shift clean | `make scan-shift` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
 | resets stepped through the crossings | answers as the interface defines | 273 runs a seed at two seeds, all pass | `make reset-step` |
+| top's surviving mutants 0, 1, 2 and 7 | change no output of their module | proved, 0 and 7 under their interface rules | `make survivor-proofs` |
 
 ## Closed and open
 
@@ -115,7 +115,8 @@ Known weaknesses, none of which fails a check:
   and each input that much more strictly: 17.3 ps at SS on the tile's clock
   and 36.3 ps on the top's. The router's own timer reads the same
   constraints up to 23 ps stricter at the tile's outputs.
-- The top's DRC deck runs on the windows the command samples.
+- The DRC deck runs on the windows the command samples: 36 of the tile's
+  121 and 286 of the top's 1,430.
 - The reset-stepping test starts from random two-state register values,
   not unknowns, and steps the RTL only. Three reset bugs tried in the
   crossing logic pass it, since none changes a port with minimum-length
