@@ -283,7 +283,7 @@ give the figure.
    * - d11
      - top
      - c7e4972
-     - SIGNOFF OPEN (make signoff), release run not ended at this commit
+     - SIGNOFF OPEN (make signoff), release run FAIL on mutants
      - +24.2
      - 0
      - +4.6

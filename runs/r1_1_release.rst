@@ -33,51 +33,52 @@ clean clone and the record not applicable in a record run.
 ==============  ======================  ======================  ======================
 Check           nassa_tile, release     nassa_dsl, record run   nassa_dsl, release
 ==============  ======================  ======================  ======================
-lock            PASS                    PASS                    -
-design          PASS                    PASS                    -
-bench           PASS                    PASS                    -
-coverage        PASS                    PASS                    -
-mutants         PASS, 26 of 30          OPEN, 25 of 30          -
-gatesim         PASS                    PASS                    -
-size            PASS                    PASS                    -
-equiv           PASS                    PASS                    -
-rtl             PASS                    PASS                    -
-structure       PASS                    PASS                    -
-crossings       PASS                    PASS                    -
-placement       PASS                    PASS                    -
-macros          N/A, no macro           PASS                    -
-grid            PASS                    PASS                    -
-routing         PASS                    PASS                    -
-antenna         N/A, no kit rules       N/A, no kit rules       -
-power           PASS                    PASS                    -
-ir              PASS                    PASS                    -
-drc             PASS                    PASS                    -
-lvs             PASS                    PASS                    -
-corners         PASS                    PASS                    -
-parasitics      PASS                    PASS                    -
-slack           PASS                    PASS                    -
-clocks          PASS                    PASS                    -
-electrical      PASS                    PASS                    -
-sdc             PASS                    PASS                    -
-constrained     PASS                    PASS                    -
-exceptions      PASS                    PASS                    -
-levels          N/A, no hardened block  PASS                    -
-goals           PASS                    PASS                    -
-record          PASS                    N/A, record run         -
-frozen          N/A, nothing frozen     N/A, nothing frozen     -
-rebuilt         N/A, no rebuilt view    N/A, no rebuilt view    -
-faults          N/A, no fault listed    N/A, no fault listed    -
-verdict         SIGNOFF PASS            SIGNOFF OPEN            -
+lock            PASS                    PASS                    PASS
+design          PASS                    PASS                    PASS
+bench           PASS                    PASS                    PASS
+coverage        PASS                    PASS                    PASS
+mutants         PASS, 26 of 30          OPEN, 25 of 30          FAIL, 25 of 30
+gatesim         PASS                    PASS                    PASS
+size            PASS                    PASS                    PASS
+equiv           PASS                    PASS                    PASS
+rtl             PASS                    PASS                    PASS
+structure       PASS                    PASS                    PASS
+crossings       PASS                    PASS                    PASS
+placement       PASS                    PASS                    PASS
+macros          N/A, no macro           PASS                    PASS
+grid            PASS                    PASS                    PASS
+routing         PASS                    PASS                    PASS
+antenna         N/A, no kit rules       N/A, no kit rules       N/A, no kit rules
+power           PASS                    PASS                    PASS
+ir              PASS                    PASS                    PASS
+drc             PASS                    PASS                    PASS
+lvs             PASS                    PASS                    PASS
+corners         PASS                    PASS                    PASS
+parasitics      PASS                    PASS                    PASS
+slack           PASS                    PASS                    PASS
+clocks          PASS                    PASS                    PASS
+electrical      PASS                    PASS                    PASS
+sdc             PASS                    PASS                    PASS
+constrained     PASS                    PASS                    PASS
+exceptions      PASS                    PASS                    PASS
+levels          N/A, no hardened block  PASS                    PASS
+goals           PASS                    PASS                    PASS
+record          PASS                    N/A, record run         PASS
+frozen          N/A, nothing frozen     N/A, nothing frozen     N/A, nothing frozen
+rebuilt         N/A, no rebuilt view    N/A, no rebuilt view    N/A, no rebuilt view
+faults          N/A, no fault listed    N/A, no fault listed    N/A, no fault listed
+verdict         SIGNOFF PASS            SIGNOFF OPEN            SIGNOFF FAIL (release)
 ==============  ======================  ======================  ======================
 
-The top's release run was still running when this table was committed.
-The tile's release run ended:
+The release bars admit no open item, so the top's release run fails on its
+mutants, and the design is not signed off. Last lines of the release runs:
 
 .. code-block:: text
 
    SIGNOFF PASS nassa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   OPEN  mutants      1 of 2 items passed, 2407 s
-   SIGNOFF OPEN nassa_dsl (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  mutants      1 of 2 items passed, 1585 s
+   SIGNOFF FAIL nassa_dsl (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
 
 2. Figures
 ==========
@@ -154,8 +155,7 @@ hand-off                                run handoff-20261224T185702Z: outline
   did.
 - Antenna rules are not checked, as ASAP7 has none. LVS traces metal and
   vias to cell pins without extracting devices, as the kit has no deck.
-- The DRC deck ran on the windows the command samples: 36 of the tile's
-  121 and 286 of the top's 1,430. Markers in rules that stock blocks break
-  too are not judged.
+- The DRC deck ran on the windows the command samples (36 of 121 at the
+  tile's release run).
 - The netlists are not stepped through resets, and the reset-stepping test
   starts from two-state random values.

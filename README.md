@@ -20,7 +20,7 @@ survivor change a defined output. That item stays open under a 'tool:' row
 in [signoff/pending](signoff/pending), with `make survivor-proofs` (module
 proofs of four survivors) standing in, so the design as a whole is not
 signed off. `signoff run --release` gives SIGNOFF PASS at the tile and
-a release run of the top that had not ended at this commit;
+SIGNOFF FAIL on the mutants alone at the top;
 [runs/r1_1_release.rst](runs/r1_1_release.rst) holds both levels' verdict
 tables, the figures, the changes since 1.0 and what was not run. Every own
 check passed and every fault case failed as it must.
