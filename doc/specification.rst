@@ -496,6 +496,169 @@ at every corner. ``fabric_clk`` stays in the control region. The spine
 registers of the reset and done paths are chained from column to column, so
 that no register-to-register path spans more than one column pitch.
 
+9.1 Clock Gates of the Top
+--------------------------
+
+Release 1.1 gave the top's own 1,767 flops no clock gate: every register
+that loads under an enable was synthesized as an enable flop, against the
+requirement of clock gating throughout. From release 1.2 the top gates each
+register group below with ``lib_clock_gate``, as the tile does: the kit's
+ICG cell, ``scan_en`` as its test enable, so that every gated flop shifts in
+mode ``shift``, and its enable ORed with the group's local reset, so that a
+reset reaches every gated flop with a synchronous reset. A group with no
+reset has its clear tied low. Opening it in a reset would change a value
+that the other domain may still read (a configuration write or a status
+copy in flight) or that nothing needs. Each gate's enable is the condition
+under which its registers load in release 1.1, so the registers' values
+are those of release 1.1 in every cycle, except where the table says that
+the gate narrows a load whose value nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 34 30 8 8
+
+   * - Gate
+     - Domain
+     - Registers
+     - Enable
+     - Flops
+     - Clear
+   * - F1
+     - ``fabric_clk``
+     - ``u_ahb_regs``: ``data_write``, ``data_word``, ``data_strobe``
+     - an access taken in the idle data phase
+     - 15
+     - fabric reset
+   * - F2
+     - ``fabric_clk``
+     - ``u_cdc``: ``write_select_q``, ``write_data_q``, ``write_strobe_q``
+     - ``write_start``
+     - 38
+     - low
+   * - F3
+     - ``fabric_clk``
+     - ``u_cdc``: ``bundle_copy``
+     - a status request not yet acknowledged, or a compute reset seen in the fabric domain
+     - 153
+     - fabric clear
+   * - C1
+     - ``clk``
+     - ``u_cdc``: ``bundle_hold``
+     - ``status_capture``
+     - 153
+     - low
+   * - C2
+     - ``clk``
+     - ``u_config``: ``enable``, ``tile_mask``, ``lattice``, ``credit_limit``
+     - ``config_applied``
+     - 52
+     - compute reset
+   * - C3 to C6
+     - ``clk``
+     - ``u_command``: ``entry[0]`` to ``entry[3]``, one gate each
+     - a push to that entry
+     - 4 x 66
+     - low
+   * - C7
+     - ``clk``
+     - ``u_sequencer``: ``stride_phase``, ``stride_step``, ``stride_sum``, ``stride_bits``
+     - strides not ready, a LATTICE load or the cycle after it
+     - 38
+     - compute reset
+   * - C8
+     - ``clk``
+     - ``u_sequencer``: ``stride_z``, ``stride_t``
+     - last step of a stride product
+     - 48
+     - low
+   * - C9
+     - ``clk``
+     - ``u_sequencer``: ``setup_origin``, ``setup_coord``, ``setup_extent_m1``, ``setup_parity``, ``setup_offset``
+     - a command popped, or setup reducing or multiplying (narrowed, see below)
+     - 170
+     - compute reset
+   * - C10
+     - ``clk``
+     - ``u_sequencer``: ``origin``, ``extent_m1``, ``origin_offset``, ``parity_mode``
+     - ``walk_load``
+     - 138
+     - low
+   * - C11
+     - ``clk``
+     - ``u_sequencer``: ``coord``, ``step``, ``offset``
+     - ``walk_load`` or ``walk_emit``
+     - 136
+     - low
+   * - C12
+     - ``clk``
+     - ``u_sequencer``: ``row_base``, ``row_parity``
+     - a row start without a walk load
+     - 25
+     - low
+   * - C13
+     - ``clk``
+     - ``u_sequencer``: ``out_index``
+     - a kept site emitted
+     - 24
+     - low
+   * - C14
+     - ``clk``
+     - ``u_credits``: ``used`` of all tiles
+     - a hand-out or a return at any tile
+     - 36
+     - compute reset
+   * - C15, C16
+     - ``clk``
+     - ``u_credits``: ``request_column``, ``request_site``, one gate a row
+     - a hand-out to that row
+     - 2 x 27
+     - low
+   * - C17 to C19
+     - ``clk``
+     - ``u_credits``: counters ``u_issued``, ``u_completed``, ``u_saturated``
+     - a step that is not zero, or a carry pending
+     - 3 x 33
+     - compute reset
+
+These 22 gates hold 1,443 of the top's 1,767 flops: 206 of 228 in
+``fabric_clk`` and 1,237 of 1,539 in ``clk``. C9 loads in release 1.1 in
+every idle cycle as well, from the head of the queue. The setup registers
+are read only while setup reduces, multiplies or waits to load the walk, so
+the gate opens only when a command is popped. C17 to C19 are exact: with a
+step of 0 and no carry pending, a counter's next value is its present one.
+
+The groups below stay ungated, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Registers
+     - Flops
+     - Reason
+   * - ``u_sequencer``: ``offset_step``, ``size``
+     - 108
+     - load in every cycle; a narrower enable would rest on the walk's invariants (strides and lattice held during a walk) rather than on the load condition
+   * - spine registers of ``u_link`` (reset, done and saturation chains)
+     - 117
+     - shift registers that load in every cycle, and the spine's skew rule (section 9) is kept on plain clocks
+   * - synchronizers (``lib_sync2``, ``lib_reset_sync``)
+     - 13
+     - a synchronizer takes every edge
+   * - ``u_credits``: picks, request valids, last column and row, accepted, done and saturation sums
+     - 29
+     - load in nearly every cycle, or fewer than eight flops a group
+   * - ``u_command`` pointers, count and ready; ``u_config`` busy and load flags; ``u_reset`` counters; the crossings' handshake and settling registers; AHB phase, response and interrupt registers; sequencer state and walk control
+     - 57
+     - load in nearly every cycle or too small to pay for a gate (a gate costs about as much clock power as two to three flops)
+
+The tree of ``clk`` reaches each gate from the control region's tap of the
+trunk, and the tree builder builds a tree below each gate's output, whose
+nets it is given by name. The placer keeps each gate beside its registers,
+since its output net is a clock net of the gate's group alone. The spine
+registers are not gated, so the spine's rule of one mean arrival with the
+tiles is kept as before and ``make clock-skew`` checks it.
+
 10. Power
 =========
 
