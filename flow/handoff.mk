@@ -18,7 +18,8 @@ HANDOFF_TOP_BLOCKED  := M1 M2 M3 M4 M5 M6 M7 M8 M9
 # The layouts are taken as they stand: the final stage and the stages before
 # it are never redone from here, only the views of a newer GDS.
 HANDOFF_KEEP := -o $(TILE_OUT)/route/nassa_tile.odb -o $(TILE_OUT)/stamps/final \
-  -o $(TOP_OUT)/route/nassa_dsl.odb -o $(TOP_OUT)/stamps/final
+  -o $(TOP_OUT)/route/nassa_dsl.odb -o $(TOP_OUT)/stamps/eco -o $(TOP_OUT)/eco/nassa_dsl.odb \
+  -o $(TOP_OUT)/stamps/final
 
 # $(call handoff_inputs,LEVEL,OUT): routed database, layout, netlist, GDS, SPEF, floorplan
 handoff_inputs = $(addprefix $(2)/final/$(1).,odb def gds v) \

@@ -14,11 +14,13 @@ TOP_CTS_IN   := $(FLOW_DIR)/top_cts_setup.tcl $(FLOW_DIR)/top_clock_trunk.tcl \
 TOP_GRT_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_route_check.tcl \
   $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_ROUTE_IN := $(FLOW_DIR)/nassa_dsl/config.mk
+TOP_ECO_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_route_setup.tcl \
+  $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_FINAL_IN := $(FLOW_DIR)/top_final_setup.tcl $(FLOW_DIR)/top_final_report.tcl \
   $(FLOW_DIR)/top_clock_report.tcl $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_VIEWS_IN := $(addprefix $(TOP_TILE_VIEWS)/,nassa_tile.lef nassa_tile.gds nassa_tile_slow.lib nassa_tile_fast.lib)
 
-.PHONY: cts-top grt-top route-top final-top views-top bumps-top
+.PHONY: cts-top grt-top route-top eco-top final-top views-top bumps-top
 
 $(TOP_OUT)/stamps/cts: FLOW_ALWAYS
 	@$(call flow_stamp,$@,$(TOP_CTS_IN) $(TOP_VIEWS_IN))
@@ -29,12 +31,16 @@ $(TOP_OUT)/stamps/grt: FLOW_ALWAYS $(TOP_SHIFT_SDC)
 $(TOP_OUT)/stamps/route: FLOW_ALWAYS
 	@$(call flow_stamp,$@,$(TOP_ROUTE_IN))
 
+$(TOP_OUT)/stamps/eco: FLOW_ALWAYS $(TOP_SHIFT_SDC)
+	@$(call flow_stamp,$@,$(TOP_ECO_IN))
+
 $(TOP_OUT)/stamps/final: FLOW_ALWAYS
 	@$(call flow_stamp,$@,$(TOP_FINAL_IN))
 
 cts-top: $(TOP_OUT)/cts/nassa_dsl.odb
 grt-top: $(TOP_OUT)/grt/nassa_dsl.odb
 route-top: $(TOP_OUT)/route/nassa_dsl.odb
+eco-top: $(TOP_OUT)/eco/nassa_dsl.odb
 final-top: $(TOP_FINAL)/nassa_dsl.gds
 
 # ------------------------------------------------------------------------------
@@ -66,12 +72,31 @@ $(TOP_OUT)/route/nassa_dsl.odb: $(TOP_OUT)/grt/nassa_dsl.odb $(TOP_OUT)/stamps/r
 	tail -n 3 $(call orfs_reports,nassa_dsl)/5_route_drc.rpt 2>/dev/null || true
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold, design rules and setup repaired on extracted wires in both modes, and
+# the changes routed incrementally. The router's own database stays in route/.
+$(TOP_OUT)/eco/nassa_dsl.odb: $(TOP_OUT)/route/nassa_dsl.odb $(TOP_OUT)/stamps/eco
+	rm -rf $(TOP_OUT)/eco
+	mkdir -p $(TOP_OUT)/eco
+	$(call top_orfs,run RUN_SCRIPT=$(abspath $(FLOW_DIR)/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  NASSA_ECO_IN=$(abspath $<) NASSA_ECO_OUT=$(abspath $@) NASSA_ECO_DIR=$(abspath $(TOP_OUT)/eco))
+	test -f $@
+	cp $(call orfs_logs,nassa_dsl)/5_4_eco.log $(TOP_OUT)/eco/eco.log
+	NASSA_ODB=$@ NASSA_DEF=$(TOP_OUT)/eco/nassa_dsl.def \
+	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/write_def.tcl > $(TOP_OUT)/eco/write_def.log
+	cat $(TOP_OUT)/eco/eco.rpt
+
+# ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 
-# The GDS merge takes the tile's routed GDS as a macro GDS. Sign-off reads the
-# final copy: database, DEF, GDS and netlist.
-$(TOP_FINAL)/nassa_dsl.gds: $(TOP_OUT)/route/nassa_dsl.odb $(TOP_OUT)/stamps/final
+# The final stage starts from the ECO's database, put in place of the stock
+# flow's routed one. The GDS merge takes the tile's routed GDS as a macro
+# GDS. Sign-off reads the final copy: database, DEF, GDS and netlist.
+$(TOP_FINAL)/nassa_dsl.gds: $(TOP_OUT)/eco/nassa_dsl.odb $(TOP_OUT)/stamps/final
+	cp $(TOP_OUT)/eco/nassa_dsl.odb $(call orfs_results,nassa_dsl)/5_route.odb
 	$(call top_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call top_orfs,do-gds)
 	mkdir -p $(TOP_FINAL)
