@@ -35,7 +35,8 @@ module dsl_ahb_regs (
   input  logic [31:0] copy_issued,
   input  logic [31:0] copy_completed,
   input  logic [31:0] copy_saturated,
-  input  logic        sweep_event
+  input  logic        sweep_event,
+  input  logic        scan_en
 );
 
   // register offsets, in words
@@ -101,6 +102,8 @@ module dsl_ahb_regs (
   logic       ready_q;
   logic       resp_q;
   logic       data_done;
+  logic       phase_idle;
+  logic       data_take;
 
   // a data phase ends in every cycle with ahb_readyout at 1
   assign data_done = data_valid & ready_q;
@@ -110,13 +113,14 @@ module dsl_ahb_regs (
   assign write_data   = ahb_wdata;
   assign write_strobe = data_strobe;
 
+  // access taken, as in the default branch below
+  assign phase_idle = (phase == PHASE_IDLE) | (phase > PHASE_ERROR);
+  assign data_take  = phase_idle & access;
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       phase       <= PHASE_IDLE;
       data_valid  <= 1'b0;
-      data_write  <= 1'b0;
-      data_word   <= 10'd0;
-      data_strobe <= 4'd0;
       ready_q     <= 1'b1;
       resp_q      <= 1'b0;
     end else begin
@@ -154,10 +158,7 @@ module dsl_ahb_regs (
         default: begin
           resp_q <= 1'b0;
           if (access) begin
-            data_valid  <= 1'b1;
-            data_write  <= ahb_write;
-            data_word   <= access_word;
-            data_strobe <= access_strobe;
+            data_valid <= 1'b1;
             if (ahb_write && access_config) begin
               phase   <= PHASE_LAUNCH;
               ready_q <= 1'b0;
@@ -173,6 +174,29 @@ module dsl_ahb_regs (
           end
         end
       endcase
+    end
+  end
+
+  // access data, gated clock kept by name for the clock tree
+  (* keep *) logic data_gated_clk;
+
+  lib_clock_gate u_gate_data (
+    .clk         (fabric_clk),
+    .enable      (data_take),
+    .test_enable (scan_en),
+    .clear       (!fabric_rst_n),
+    .gated_clk   (data_gated_clk)
+  );
+
+  always_ff @(posedge data_gated_clk) begin
+    if (!fabric_rst_n) begin
+      data_write  <= 1'b0;
+      data_word   <= 10'd0;
+      data_strobe <= 4'd0;
+    end else begin
+      data_write  <= ahb_write;
+      data_word   <= access_word;
+      data_strobe <= access_strobe;
     end
   end
 

@@ -45,7 +45,8 @@ module dsl_cdc (
   input  logic [31:0] completed_count,
   input  logic [31:0] saturated_count,
   input  logic        count_carry,
-  input  logic        sweep_done
+  input  logic        sweep_done,
+  input  logic        scan_en
 );
 
   // status bundle layout
@@ -126,12 +127,21 @@ module dsl_cdc (
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
-    if (write_start) begin
-      write_select_q <= write_select;
-      write_data_q   <= write_data;
-      write_strobe_q <= write_strobe;
-    end
+  // request data, gated clocks kept by name for the clock tree
+  (* keep *) logic write_gated_clk;
+
+  lib_clock_gate u_gate_write (
+    .clk         (fabric_clk),
+    .enable      (write_start),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (write_gated_clk)
+  );
+
+  always_ff @(posedge write_gated_clk) begin
+    write_select_q <= write_select;
+    write_data_q   <= write_data;
+    write_strobe_q <= write_strobe;
   end
 
   lib_sync2 u_sync_write (
@@ -186,6 +196,8 @@ module dsl_cdc (
   logic [BUNDLE_BITS-1:0] bundle_hold;
   logic [BUNDLE_BITS-1:0] bundle_copy;
   logic [BUNDLE_BITS-1:0] bundle_reset;
+  logic                   copy_reset;
+  logic                   copy_take;
 
   assign bundle = {answer_ok, answer_toggle, sweep_pending | sweep_done,
                    saturated_count, completed_count, issued_count,
@@ -218,10 +230,18 @@ module dsl_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_capture) begin
-      bundle_hold <= bundle;
-    end
+  (* keep *) logic bundle_hold_gated_clk;
+
+  lib_clock_gate u_gate_bundle_hold (
+    .clk         (clk),
+    .enable      (status_capture),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (bundle_hold_gated_clk)
+  );
+
+  always_ff @(posedge bundle_hold_gated_clk) begin
+    bundle_hold <= bundle;
   end
 
   lib_sync2 u_sync_status_request (
@@ -231,24 +251,42 @@ module dsl_cdc (
   );
 
   // copy, refreshed on every request
+  assign copy_reset = !fabric_rst_n | fabric_link_reset;
+  assign copy_take  = (status_request_fabric != status_ack) | core_reset_fabric;
+
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n || fabric_link_reset) begin
-      status_ack  <= 1'b0;
-      bundle_copy <= bundle_reset;
-      copy_valid  <= 1'b0;
-      capture_q   <= 1'b0;
+    if (copy_reset) begin
+      status_ack <= 1'b0;
+      copy_valid <= 1'b0;
+      capture_q  <= 1'b0;
     end else if (core_reset_fabric) begin
-      status_ack  <= 1'b0;
-      bundle_copy <= bundle_reset;
-      copy_valid  <= 1'b1;
-      capture_q   <= 1'b0;
+      status_ack <= 1'b0;
+      copy_valid <= 1'b1;
+      capture_q  <= 1'b0;
     end else if (status_request_fabric != status_ack) begin
-      status_ack  <= status_request_fabric;
-      bundle_copy <= bundle_hold;
-      copy_valid  <= 1'b1;
-      capture_q   <= 1'b1;
+      status_ack <= status_request_fabric;
+      copy_valid <= 1'b1;
+      capture_q  <= 1'b1;
     end else begin
       capture_q <= 1'b0;
+    end
+  end
+
+  (* keep *) logic bundle_copy_gated_clk;
+
+  lib_clock_gate u_gate_bundle_copy (
+    .clk         (fabric_clk),
+    .enable      (copy_take),
+    .test_enable (scan_en),
+    .clear       (copy_reset),
+    .gated_clk   (bundle_copy_gated_clk)
+  );
+
+  always_ff @(posedge bundle_copy_gated_clk) begin
+    if (copy_reset || core_reset_fabric) begin
+      bundle_copy <= bundle_reset;
+    end else begin
+      bundle_copy <= bundle_hold;
     end
   end
 

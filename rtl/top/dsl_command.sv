@@ -14,7 +14,8 @@ module dsl_command (
   output logic        queue_valid,
   output logic [65:0] queue_data,
   input  logic        queue_pop,
-  output logic        queue_full
+  output logic        queue_full,
+  input  logic        scan_en
 );
 
   logic [65:0] entry [4];
@@ -49,10 +50,20 @@ module dsl_command (
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= cmd_data;
+  // storage, one gate an entry, gated clocks kept by name for the clock tree
+  for (genvar i = 0; i < 4; i++) begin : gen_entry
+    (* keep *) logic entry_gated_clk;
+
+    lib_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 2'(i))),
+      .test_enable (scan_en),
+      .clear       (1'b0),
+      .gated_clk   (entry_gated_clk)
+    );
+
+    always_ff @(posedge entry_gated_clk) begin
+      entry[i] <= cmd_data;
     end
   end
 

@@ -20,7 +20,8 @@ module dsl_config (
   output logic [2:0]  credit_limit,
   output logic        lattice_load,
   output logic        busy_q,
-  output logic        sweep_done
+  output logic        sweep_done,
+  input  logic        scan_en
 );
 
   localparam logic [1:0] SELECT_CONTROL = 2'd1;
@@ -60,29 +61,44 @@ module dsl_config (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      lattice_load <= 1'b0;
+    end else begin
+      lattice_load <= config_applied & (config_select == SELECT_LATTICE);
+    end
+  end
+
+  // gated clocks keep their names for the clock tree
+  (* keep *) logic config_gated_clk;
+
+  lib_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_applied),
+    .test_enable (scan_en),
+    .clear       (core_reset),
+    .gated_clk   (config_gated_clk)
+  );
+
+  always_ff @(posedge config_gated_clk) begin
+    if (core_reset) begin
       enable       <= 1'b1;
       tile_mask    <= 16'hFFFF;
       lattice      <= 32'h07070707;
       credit_limit <= 3'd3;
-      lattice_load <= 1'b0;
     end else begin
-      lattice_load <= config_applied & (config_select == SELECT_LATTICE);
-      if (config_applied) begin
-        case (config_select)
-          SELECT_CONTROL: begin
-            enable    <= merged[0];
-            tile_mask <= merged[31:16];
-          end
-          SELECT_LATTICE: begin
-            lattice <= merged;
-          end
-          SELECT_CREDIT: begin
-            credit_limit <= credit_merged;
-          end
-          default: begin
-          end
-        endcase
-      end
+      case (config_select)
+        SELECT_CONTROL: begin
+          enable    <= merged[0];
+          tile_mask <= merged[31:16];
+        end
+        SELECT_LATTICE: begin
+          lattice <= merged;
+        end
+        SELECT_CREDIT: begin
+          credit_limit <= credit_merged;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 

@@ -9,7 +9,8 @@ module dsl_counter #(
   input  logic                 core_reset,
   input  logic [STEP_BITS-1:0] step,
   output logic [31:0]          count,
-  output logic                 carry_pending
+  output logic                 carry_pending,
+  input  logic                 scan_en
 );
 
   // The upper half takes the carry one cycle late, so the count is whole
@@ -21,7 +22,19 @@ module dsl_counter #(
 
   assign low_sum = {1'b0, low} + 17'(step);
 
-  always_ff @(posedge clk) begin
+  // A zero step with no carry leaves the count as it is, so the gate closes.
+  // Its clock keeps its name for the clock tree.
+  (* keep *) logic count_gated_clk;
+
+  lib_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      ((step != '0) | carry),
+    .test_enable (scan_en),
+    .clear       (core_reset),
+    .gated_clk   (count_gated_clk)
+  );
+
+  always_ff @(posedge count_gated_clk) begin
     if (core_reset) begin
       low   <= 16'd0;
       high  <= 16'd0;

@@ -24,7 +24,8 @@ module dsl_credits #(
   output logic [31:0]          saturated_count,
   output logic                 outstanding,
   output logic                 counting,
-  output logic                 count_carry
+  output logic                 count_carry,
+  input  logic                 scan_en
 );
 
   localparam int COLUMNS = NUM_TILES / 2;
@@ -39,12 +40,23 @@ module dsl_credits #(
   logic [NUM_TILES-1:0] returned;
   logic [NUM_TILES-1:0] in_use;
 
+  // gated clocks keep their names for the clock tree
+  (* keep *) logic used_gated_clk;
+
+  lib_clock_gate u_gate_used (
+    .clk         (clk),
+    .enable      (|(handed | returned)),
+    .test_enable (scan_en),
+    .clear       (core_reset),
+    .gated_clk   (used_gated_clk)
+  );
+
   for (genvar t = 0; t < NUM_TILES; t++) begin : gen_tile
     assign available[t] = tile_mask[t] & (used[t] < credit_limit);
     assign returned[t]  = tile_done[t] & (used[t] != 3'd0);
     assign in_use[t]    = (used[t] != 3'd0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge used_gated_clk) begin
       if (core_reset) begin
         used[t] <= 3'd0;
       end else if (handed[t] && !returned[t]) begin
@@ -144,12 +156,21 @@ module dsl_credits #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      if (site_take && row_select == 1'(r)) begin
-        request_column[r] <= pick_column[r];
-        request_site[r]   <= site_index;
-      end
+  // requests, one gate a row
+  for (genvar r = 0; r < 2; r++) begin : gen_request
+    (* keep *) logic request_gated_clk;
+
+    lib_clock_gate u_gate_request (
+      .clk         (clk),
+      .enable      (site_take & (row_select == 1'(r))),
+      .test_enable (scan_en),
+      .clear       (1'b0),
+      .gated_clk   (request_gated_clk)
+    );
+
+    always_ff @(posedge request_gated_clk) begin
+      request_column[r] <= pick_column[r];
+      request_site[r]   <= site_index;
     end
   end
 
@@ -199,7 +220,8 @@ module dsl_credits #(
     .core_reset    (core_reset),
     .step          ({1'b0, accepted_q[0]} + {1'b0, accepted_q[1]}),
     .count         (issued_count),
-    .carry_pending (carry_pending[0])
+    .carry_pending (carry_pending[0]),
+    .scan_en       (scan_en)
   );
 
   dsl_counter #(
@@ -209,7 +231,8 @@ module dsl_credits #(
     .core_reset    (core_reset),
     .step          (done_sum_q),
     .count         (completed_count),
-    .carry_pending (carry_pending[1])
+    .carry_pending (carry_pending[1]),
+    .scan_en       (scan_en)
   );
 
   dsl_counter #(
@@ -219,7 +242,8 @@ module dsl_credits #(
     .core_reset    (core_reset),
     .step          (saturated_sum_q),
     .count         (saturated_count),
-    .carry_pending (carry_pending[2])
+    .carry_pending (carry_pending[2]),
+    .scan_en       (scan_en)
   );
 
   assign counting    = (done_sum_q != 5'd0) | (|accepted_q) | (|carry_pending);

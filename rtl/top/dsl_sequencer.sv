@@ -13,7 +13,8 @@ module dsl_sequencer (
   output logic        site_valid,
   output logic [23:0] site_index,
   input  logic        site_take,
-  output logic        busy
+  output logic        busy,
+  input  logic        scan_en
 );
 
   // lattice sizes less one, and sizes
@@ -51,6 +52,8 @@ module dsl_sequencer (
   logic [23:0] stride_z;
   logic [23:0] stride_t;
   logic        strides_ready;
+  logic        stride_restart;
+  logic        stride_last;
 
   assign stride_y            = {15'd0, size[0]};
   assign stride_multiplicand = (stride_phase == 2'd0) ? stride_y : stride_z;
@@ -58,33 +61,53 @@ module dsl_sequencer (
                              + (stride_bits[8] ? stride_multiplicand : 24'd0);
   assign strides_ready       = (stride_phase == 2'd2);
 
-  always_ff @(posedge clk) begin
-    if (core_reset || lattice_load || lattice_load_q) begin
+  assign stride_restart = lattice_load | lattice_load_q;
+  assign stride_last    = !strides_ready & (stride_step == 4'd8);
+
+  // gated clocks keep their names for the clock tree
+  (* keep *) logic stride_gated_clk;
+
+  lib_clock_gate u_gate_stride (
+    .clk         (clk),
+    .enable      (!strides_ready | stride_restart),
+    .test_enable (scan_en),
+    .clear       (core_reset),
+    .gated_clk   (stride_gated_clk)
+  );
+
+  always_ff @(posedge stride_gated_clk) begin
+    if (core_reset || stride_restart) begin
       stride_phase <= 2'd0;
       stride_step  <= 4'd0;
       stride_sum   <= 24'd0;
       stride_bits  <= size[1];
-    end else if (!strides_ready) begin
-      if (stride_step == 4'd8) begin
-        stride_step  <= 4'd0;
-        stride_sum   <= 24'd0;
-        stride_phase <= stride_phase + 2'd1;
-        stride_bits  <= size[2];
-      end else begin
-        stride_step <= stride_step + 4'd1;
-        stride_sum  <= stride_sum_next;
-        stride_bits <= {stride_bits[7:0], 1'b0};
-      end
+    end else if (stride_step == 4'd8) begin
+      stride_step  <= 4'd0;
+      stride_sum   <= 24'd0;
+      stride_phase <= stride_phase + 2'd1;
+      stride_bits  <= size[2];
+    end else begin
+      stride_step <= stride_step + 4'd1;
+      stride_sum  <= stride_sum_next;
+      stride_bits <= {stride_bits[7:0], 1'b0};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!strides_ready && stride_step == 4'd8) begin
-      if (stride_phase == 2'd0) begin
-        stride_z <= stride_sum_next;
-      end else begin
-        stride_t <= stride_sum_next;
-      end
+  (* keep *) logic stride_product_gated_clk;
+
+  lib_clock_gate u_gate_stride_product (
+    .clk         (clk),
+    .enable      (stride_last),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (stride_product_gated_clk)
+  );
+
+  always_ff @(posedge stride_product_gated_clk) begin
+    if (stride_phase == 2'd0) begin
+      stride_z <= stride_sum_next;
+    end else begin
+      stride_t <= stride_sum_next;
     end
   end
 
@@ -111,6 +134,7 @@ module dsl_sequencer (
   logic [9:0]  remainder_diff  [4];
   logic [23:0] offset_next     [3];
   logic        walk_load;
+  logic        setup_load;
 
   assign queue_pop = (setup_state == SETUP_IDLE) & queue_valid & strides_ready;
 
@@ -156,7 +180,21 @@ module dsl_sequencer (
   end
 
   // setup data
-  always_ff @(posedge clk) begin
+  // The registers are read only while reducing, multiplying or full, so an
+  // idle cycle loads them only when it pops a command.
+  assign setup_load = queue_pop | (setup_state == SETUP_REDUCE) | (setup_state == SETUP_MULTIPLY);
+
+  (* keep *) logic setup_gated_clk;
+
+  lib_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (setup_load),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (setup_gated_clk)
+  );
+
+  always_ff @(posedge setup_gated_clk) begin
     case (setup_state)
       SETUP_IDLE: begin
         for (int d = 0; d < 4; d++) begin
@@ -219,6 +257,8 @@ module dsl_sequencer (
   logic [23:0] offset_step [3];
   logic        out_valid;
   logic [23:0] out_index;
+  logic        row_load;
+  logic        out_load;
 
   assign walk_load = !walk_active & (setup_state == SETUP_FULL);
   assign walk_emit = walk_active & !walk_row_start & !out_valid;
@@ -278,44 +318,86 @@ module dsl_sequencer (
     end
   end
 
-  // walk data
-  always_ff @(posedge clk) begin
+  // walk bounds
+  (* keep *) logic walk_bounds_gated_clk;
+
+  lib_clock_gate u_gate_walk_bounds (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (walk_bounds_gated_clk)
+  );
+
+  always_ff @(posedge walk_bounds_gated_clk) begin
+    for (int d = 0; d < 4; d++) begin
+      origin[d]    <= setup_coord[d];
+      extent_m1[d] <= setup_extent_m1[d];
+    end
+    for (int d = 0; d < 3; d++) begin
+      origin_offset[d] <= setup_offset[d];
+    end
+    parity_mode <= setup_parity;
+  end
+
+  // walk position
+  // A walk load and an emit never meet, since an emit needs an active walk.
+  (* keep *) logic walk_position_gated_clk;
+
+  lib_clock_gate u_gate_walk_position (
+    .clk         (clk),
+    .enable      (walk_load | walk_emit),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (walk_position_gated_clk)
+  );
+
+  always_ff @(posedge walk_position_gated_clk) begin
     if (walk_load) begin
       for (int d = 0; d < 4; d++) begin
-        origin[d]    <= setup_coord[d];
-        coord[d]     <= setup_coord[d];
-        extent_m1[d] <= setup_extent_m1[d];
-        step[d]      <= 8'd0;
+        coord[d] <= setup_coord[d];
+        step[d]  <= 8'd0;
       end
       for (int d = 0; d < 3; d++) begin
-        origin_offset[d] <= setup_offset[d];
-        offset[d]        <= setup_offset[d];
+        offset[d] <= setup_offset[d];
       end
-      parity_mode <= setup_parity;
-    end else if (walk_row_start) begin
-      row_base   <= offset[0] + offset[1] + offset[2];
-      row_parity <= coord[1][0] ^ coord[2][0] ^ coord[3][0];
-    end else if (walk_emit) begin
-      if (!dim_last[0]) begin
-        step[0]  <= step[0] + 8'd1;
-        coord[0] <= coord_wrap[0] ? 8'd0 : coord[0] + 8'd1;
-      end else begin
-        step[0]  <= 8'd0;
-        coord[0] <= origin[0];
-        for (int d = 1; d < 4; d++) begin
-          if (dim_return[d]) begin
-            step[d]     <= 8'd0;
-            coord[d]    <= origin[d];
-            offset[d-1] <= origin_offset[d-1];
-          end
-          if (dim_advance[d]) begin
-            step[d]     <= step[d] + 8'd1;
-            coord[d]    <= coord_wrap[d] ? 8'd0 : coord[d] + 8'd1;
-            offset[d-1] <= coord_wrap[d] ? 24'd0 : offset_step[d-1];
-          end
+    end else if (!dim_last[0]) begin
+      step[0]  <= step[0] + 8'd1;
+      coord[0] <= coord_wrap[0] ? 8'd0 : coord[0] + 8'd1;
+    end else begin
+      step[0]  <= 8'd0;
+      coord[0] <= origin[0];
+      for (int d = 1; d < 4; d++) begin
+        if (dim_return[d]) begin
+          step[d]     <= 8'd0;
+          coord[d]    <= origin[d];
+          offset[d-1] <= origin_offset[d-1];
+        end
+        if (dim_advance[d]) begin
+          step[d]     <= step[d] + 8'd1;
+          coord[d]    <= coord_wrap[d] ? 8'd0 : coord[d] + 8'd1;
+          offset[d-1] <= coord_wrap[d] ? 24'd0 : offset_step[d-1];
         end
       end
     end
+  end
+
+  // row start
+  assign row_load = walk_row_start & !walk_load;
+
+  (* keep *) logic row_gated_clk;
+
+  lib_clock_gate u_gate_row (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (row_gated_clk)
+  );
+
+  always_ff @(posedge row_gated_clk) begin
+    row_base   <= offset[0] + offset[1] + offset[2];
+    row_parity <= coord[1][0] ^ coord[2][0] ^ coord[3][0];
   end
 
   // ===========================================================================
@@ -332,10 +414,20 @@ module dsl_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_emit && site_keep) begin
-      out_index <= row_base + {16'd0, coord[0]};
-    end
+  assign out_load = walk_emit & site_keep;
+
+  (* keep *) logic out_index_gated_clk;
+
+  lib_clock_gate u_gate_out_index (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .clear       (1'b0),
+    .gated_clk   (out_index_gated_clk)
+  );
+
+  always_ff @(posedge out_index_gated_clk) begin
+    out_index <= row_base + {16'd0, coord[0]};
   end
 
   assign site_valid = out_valid;

@@ -125,7 +125,8 @@ module nassa_dsl #(
     .copy_issued       (copy_issued),
     .copy_completed    (copy_completed),
     .copy_saturated    (copy_saturated),
-    .sweep_event       (sweep_event)
+    .sweep_event       (sweep_event),
+    .scan_en           (scan_en)
   );
 
   logic        config_take_next;
@@ -200,7 +201,8 @@ module nassa_dsl #(
     .completed_count   (completed_count),
     .saturated_count   (saturated_count),
     .count_carry       (count_carry),
-    .sweep_done        (sweep_done)
+    .sweep_done        (sweep_done),
+    .scan_en           (scan_en)
   );
 
   // ===========================================================================
@@ -225,7 +227,8 @@ module nassa_dsl #(
     .credit_limit   (credit_limit),
     .lattice_load   (lattice_load),
     .busy_q         (busy_q),
-    .sweep_done     (sweep_done)
+    .sweep_done     (sweep_done),
+    .scan_en        (scan_en)
   );
 
   dsl_command u_command (
@@ -240,7 +243,8 @@ module nassa_dsl #(
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),
     .queue_pop        (queue_pop),
-    .queue_full       (queue_full)
+    .queue_full       (queue_full),
+    .scan_en          (scan_en)
   );
 
   dsl_sequencer u_sequencer (
@@ -254,7 +258,8 @@ module nassa_dsl #(
     .site_valid   (site_valid),
     .site_index   (site_index),
     .site_take    (site_take),
-    .busy         (sequencer_busy)
+    .busy         (sequencer_busy),
+    .scan_en      (scan_en)
   );
 
   dsl_credits #(
@@ -279,7 +284,8 @@ module nassa_dsl #(
     .saturated_count (saturated_count),
     .outstanding     (outstanding),
     .counting        (counting),
-    .count_carry     (count_carry)
+    .count_carry     (count_carry),
+    .scan_en         (scan_en)
   );
 
   // ===========================================================================
