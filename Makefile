@@ -258,6 +258,15 @@ TOP_PLACED_DEF  := $(BUILD)/nassa_dsl/place/nassa_dsl.def
 TILE_VT_DEF      = $(firstword $(wildcard $(BUILD)/nassa_tile/final/nassa_tile.def) $(TILE_PLACED_DEF))
 TOP_VT_DEF       = $(firstword $(wildcard $(BUILD)/nassa_dsl/final/nassa_dsl.def $(TOP_PLACED_DEF)))
 
+# Flops behind a clock gate, counted on the synthesized netlists
+.PHONY: gate-share region-use
+gate-share: $(TILE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) flow/gate_share.py nassa_tile=$(TILE_NETLIST)*12 nassa_dsl=$(TOP_NETLIST)
+
+# Placed cells and utilization of the top's control region and spine
+region-use: $(TOP_OUT)/final/nassa_dsl.gds
+	NASSA_ODB=$(TOP_OUT)/final/nassa_dsl.odb $(PNR_EXE) -no_init -exit flow/top_region_use.tcl
+
 .PHONY: vt-share vt-share-fault
 vt-share: $(TILE_PLACED_DEF)
 	$(PYTHON) flow/check_vt.py --tile-def $(TILE_VT_DEF) $(if $(TOP_VT_DEF),--top-def $(TOP_VT_DEF))
@@ -593,6 +602,8 @@ help:
 	@echo "flat-timing            both routed levels timed as one design, SS and FF"
 	@echo "clock-skew             tile registers against their spine registers"
 	@echo "vt-share               SLVT share of the tile and of the design"
+	@echo "gate-share             flops behind a clock gate, synthesized netlists"
+	@echo "region-use             placed cells and use of the top's regions"
 	@echo "scan-shift             shift through every scan chain of the tile"
 	@echo "latency-netlist        tile latency on its latest netlist"
 	@echo "early                  sign-off's early checks on both levels"

@@ -40,7 +40,7 @@ puts $out ""
 puts $out "mean clk arrival at tile registers and top registers (ps), late at slow, early at fast"
 puts $out [format "%-8s %8s %8s %8s %8s %8s %8s %8s %8s" group tiles_ss top_ss diff_ss \
   tiles_ff top_ff diff_ff tree_ss tree_ff]
-foreach group [concat [clock_columns] control] {
+foreach group [clock_groups] {
   lassign [clock_group_pins $group] tiles sinks
   set row [list $group]
   foreach edge {max min} {

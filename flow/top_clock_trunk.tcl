@@ -148,6 +148,45 @@ proc clock_tile_arrival { pins edge } {
   return [expr { $sum / [llength $pins] }]
 }
 
+# Groups of the trunk: the columns, the control region's plain registers and,
+# where the top has clock gates on clk, the gates.
+proc clock_groups { } {
+  set groups [concat [clock_columns] control]
+  if { [llength [clock_gate_cells]] } {
+    lappend groups gated
+  }
+  return $groups
+}
+
+proc clock_gate_cells { } {
+  set cells {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    foreach root [get_fanin -to $pin -flat -startpoints_only] {
+      if { [get_full_name $root] == "clk" } {
+        lappend cells $cell
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Register clock pins behind the gates of clk
+proc clock_gated_sinks { } {
+  set sinks {}
+  foreach cell [clock_gate_cells] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [get_fanout -from $output -flat] {
+      if { [get_property $pin direction] == "input" && [get_property $pin is_clock] \
+        && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
 proc clock_columns { } {
   set columns {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -161,12 +200,22 @@ proc clock_columns { } {
 # Tile clock pins and top register clock pins that one tap serves. The
 # control region's registers are compared with every tile.
 proc clock_group_pins { group } {
-  if { $group == "control" } {
+  if { $group == "control" || $group == "gated" } {
     set tiles [get_pins -quiet {gen_col*.u_north/clk gen_col*.u_south/clk}]
-    set sinks {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-      if { ![string match gen_col* [get_full_name $pin]] } {
-        lappend sinks $pin
+    set gated [clock_gated_sinks]
+    if { $group == "gated" } {
+      set sinks $gated
+    } else {
+      set names [dict create]
+      foreach pin $gated {
+        dict set names [get_full_name $pin] 1
+      }
+      set sinks {}
+      foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        if { ![string match gen_col* $name] && ![dict exists $names $name] } {
+          lappend sinks $pin
+        }
       }
     }
   } else {
@@ -213,6 +262,7 @@ proc clock_trunk_build { } {
   set tile_pins [dict create]
   set spine_sinks [dict create]
   set control_sinks {}
+  set gate_sinks {}
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -223,6 +273,8 @@ proc clock_trunk_build { } {
       dict set tile_pins $column $side $iterm
     } elseif { [regexp {^gen_col\\?\[([0-9]+)\\?\]\.u_link\.} $name -> column] } {
       dict lappend spine_sinks $column $iterm
+    } elseif { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gate_sinks $iterm
     } else {
       lappend control_sinks $iterm
     }
@@ -232,6 +284,11 @@ proc clock_trunk_build { } {
     error "clock trunk: clk reaches [llength $columns] columns and [llength $control_sinks] control registers"
   }
   dict set spine_sinks control $control_sinks
+  set groups [concat $columns control]
+  if { [llength $gate_sinks] } {
+    dict set spine_sinks gated $gate_sinks
+    lappend groups gated
+  }
 
   # geometry
   set tap_x [dict create]
@@ -273,6 +330,7 @@ proc clock_trunk_build { } {
     lappend path [expr { $centre_x - $k * $step }]
   }
   dict set paths control $path
+  dict set paths gated $path
 
   # feed from the port, up to the spine and along it to the centre
   foreach iterm [$clock_net getITerms] {
@@ -302,7 +360,7 @@ proc clock_trunk_build { } {
   set centre_net $net
 
   # taps, delay chains and roots
-  foreach group [concat $columns control] {
+  foreach group $groups {
     set net $centre_net
     set k 0
     foreach x [dict get $paths $group] {
@@ -311,7 +369,7 @@ proc clock_trunk_build { } {
       clock_buffer_create clkbuf_tap_${group}_$k $::clock_repeater_cell $x $spine_y $net $output
       set net $output
     }
-    if { $group != "control" } {
+    if { $group ni {control gated} } {
       foreach side {north south} {
         [dict get $tile_pins $group $side] connect $net
       }
@@ -343,7 +401,7 @@ proc clock_trunk_build { } {
   # again.
   set index [lsearch -exact $::env(CTS_ARGS) -clk_nets]
   set listed [expr { $index < 0 ? {} : [lindex $::env(CTS_ARGS) [expr { $index + 1 }]] }]
-  foreach group [concat $columns control] {
+  foreach group $groups {
     if { [lsearch -exact $listed [clock_leaf_net $group]] < 0 } {
       error "clock trunk: CTS_ARGS -clk_nets lacks [clock_leaf_net $group]"
     }
@@ -353,7 +411,10 @@ proc clock_trunk_build { } {
 }
 
 proc clock_leaf_net { group } {
-  return [expr { $group == "control" ? "clk_control" : "clk_spine_$group" }]
+  if { $group in {control gated} } {
+    return clk_$group
+  }
+  return clk_spine_$group
 }
 
 # ------------------------------------------------------------------------------
@@ -429,7 +490,7 @@ proc clock_trim_parasitics { } {
 # registers nearest the aim at both corners, and at the end goes back to
 # the best length that was timed.
 proc clock_trunk_trim { } {
-  set groups [concat [clock_columns] control]
+  set groups [clock_groups]
   set seen [dict create]
   source $::env(NASSA_FLOW_DIR)/top_route_setup.tcl
   clock_trim_parasitics
@@ -478,4 +539,70 @@ proc clock_trunk_trim { } {
     detailed_placement
   }
   estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Each gate goes to the middle of the registers that it clocks, and its
+# output net joins the nets that the tree builder builds below. Left out of
+# the list, a gated net would get no tree at all.
+proc clock_gates_prepare { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net == "NULL" } {
+      error "clock gates: [$inst getName] drives no net"
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      error "clock gates: [$inst getName] clocks no register"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign [clock_centre $sink] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr { round($sum_x / [llength $sinks] * $dbu - [$master getWidth] / 2.0) }] \
+      [expr { round($sum_y / [llength $sinks] * $dbu - [$master getHeight] / 2.0) }]
+    $inst setPlacementStatus PLACED
+    lappend nets [$net getName]
+  }
+
+  set gated 0
+  set clock_net [$block findNet clk]
+  if { $clock_net != "NULL" } {
+    foreach iterm [$clock_net getITerms] {
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gated 1
+      }
+    }
+  }
+  if { $gated } {
+    lappend nets [clock_leaf_net gated]
+  }
+
+  set arguments $::env(CTS_ARGS)
+  set index [lsearch -exact $arguments -clk_nets]
+  if { $index < 0 } {
+    error "clock gates: CTS_ARGS has no -clk_nets"
+  }
+  set listed [lindex $arguments [expr { $index + 1 }]]
+  lset arguments [expr { $index + 1 }] [concat $listed $nets]
+  set ::env(CTS_ARGS) $arguments
+  puts "clock gates: gates placed amid their registers, nets listed for the tree builder: $nets"
 }
