@@ -62,9 +62,13 @@ module dsl_command (
       .gated_clk   (entry_gated_clk)
     );
 
+    logic [65:0] stored;
+
     always_ff @(posedge entry_gated_clk) begin
-      entry[i] <= cmd_data;
+      stored <= cmd_data;
     end
+
+    assign entry[i] = stored;
   end
 
   assign cmd_ready   = ready_q;

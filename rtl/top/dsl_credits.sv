@@ -168,10 +168,16 @@ module dsl_credits #(
       .gated_clk   (request_gated_clk)
     );
 
+    logic [2:0]  column;
+    logic [23:0] site;
+
     always_ff @(posedge request_gated_clk) begin
-      request_column[r] <= pick_column[r];
-      request_site[r]   <= site_index;
+      column <= pick_column[r];
+      site   <= site_index;
     end
+
+    assign request_column[r] = column;
+    assign request_site[r]   = site;
   end
 
   assign site_req_valid = request_valid;
