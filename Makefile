@@ -485,6 +485,77 @@ survivor-proofs-fault:
 	done
 
 # ------------------------------------------------------------------------------
+# Module proofs of the top's clock gates
+# ------------------------------------------------------------------------------
+# Each module that release 1.2 gates is proved to give the outputs of its
+# release 1.1 copy in every cycle with scan_en at 0, on a miter under
+# tests/gating whose reference copies tests/gating/make_reference.py writes
+# from git. The gates run on the multiclock model, both clocks of dsl_cdc
+# free. The reach task of each harness must open and shut every gate. Every
+# task must end in PASS, and each fault that tests/gating/break_gate.py puts
+# into one gate's enable must end in FAIL on the equality of the outputs.
+# Every task is one solver process, at most GATING_JOBS at once.
+GATING_DIR     := $(BUILD)/gating
+GATING_RTL     ?= rtl/top
+GATING_JOBS    ?= 4
+GATING_MODULES := ahb_regs cdc config command sequencer credits
+GATING_TASKS   := proof reach
+GATING_RUNS    := $(foreach module,$(GATING_MODULES),$(addprefix gating_$(module)_,$(GATING_TASKS)))
+GATING_FAULTS  := config_take:config:proof data_any_phase:ahb_regs:proof used_no_return:credits:proof \
+                  stride_no_restart:sequencer:bmc copy_no_reset:cdc:proof entry_any_push:command:proof
+
+# $(call gating_task,HARNESS,TASK,RUN,RTL): one task of a harness on the
+# release 1.2 files in RTL, leaving its first status word in $$status and its
+# wall time in $$seconds
+define gating_task
+	rm -rf $(GATING_DIR)/$(3) $(GATING_DIR)/$(3).log; \
+	start=$$(date +%s.%N); \
+	GATING_RTL=$(4) $(SBY) -j 1 -f -d $(GATING_DIR)/$(3) tests/gating/gating_$(1).sby $(2) \
+	  > $(GATING_DIR)/$(3).log 2>&1 || true; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	status=$$(awk '{ print $$1; exit }' $(GATING_DIR)/$(3)/status 2>/dev/null || true); \
+	status=$${status:-ERROR}
+endef
+
+.PHONY: gating-proofs gating-proofs-fault gating-force
+gating-force:
+
+$(GATING_DIR)/gating_%.result: gating-force
+	@run=gating_$*; task=$${run##*_}; harness=$${run%_*}; harness=$${harness#gating_}; \
+	$(call gating_task,$$harness,$$task,$$run,$(GATING_RTL)); \
+	printf '%-24s %-8s %7s s\n' $$run $$status $$seconds > $@; \
+	cat $@
+
+gating-proofs:
+	@command -v $(SBY) > /dev/null || { echo "gating-proofs: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(GATING_DIR)
+	@rm -f $(GATING_DIR)/*.result $(GATING_DIR)/summary.txt
+	@$(MAKE) --no-print-directory -j $(GATING_JOBS) $(addprefix $(GATING_DIR)/,$(addsuffix .result,$(GATING_RUNS)))
+	@failed=0; \
+	for run in $(GATING_RUNS); do \
+	  result=$$(cat $(GATING_DIR)/$$run.result 2>/dev/null || printf '%-24s %-8s' $$run MISSING); \
+	  echo "$$result" >> $(GATING_DIR)/summary.txt; \
+	  [ "$$(awk '{ print $$2 }' <<< "$$result")" = PASS ] || { \
+	    failed=1; grep "summary:\|ERROR" $(GATING_DIR)/$$run.log 2>/dev/null | tail -5 || true; }; \
+	done; \
+	echo "gating-proofs: $(GATING_DIR)/summary.txt"; cat $(GATING_DIR)/summary.txt; \
+	exit $$failed
+
+gating-proofs-fault:
+	@command -v $(SBY) > /dev/null || { echo "gating-proofs-fault: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(GATING_DIR)
+	@for fault in $(GATING_FAULTS); do \
+	  IFS=: read -r name harness task <<< "$$fault"; \
+	  run=gating_$${harness}_fault_$$name; \
+	  $(PYTHON) tests/gating/break_gate.py $$name $(GATING_RTL) $(GATING_DIR)/faults/$$name > /dev/null || exit 1; \
+	  $(call gating_task,$$harness,$$task,$$run,$(GATING_DIR)/faults/$$name); \
+	  [ $$status = FAIL ] || { echo "gating-proofs-fault: $$run ended in $$status, not FAIL"; exit 1; }; \
+	  grep -q "failed assertion gating_$$harness\.outputs_equal " $(GATING_DIR)/$$run.log || \
+	    { echo "gating-proofs-fault: $$run did not fail on outputs_equal"; exit 1; }; \
+	  echo "gating-proofs-fault: $$run fails, as it must ($$seconds s): $$(grep -o 'failed assertion .*' $(GATING_DIR)/$$run.log | head -1)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
@@ -524,7 +595,7 @@ signoff:
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x reset-step reset-step-fault \
-	  survivor-proofs survivor-proofs-fault \
+	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
@@ -542,7 +613,7 @@ CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top
-CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault
+CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
@@ -596,6 +667,8 @@ help:
 	@echo "reset-x                four-state reset check, RTL and netlists"
 	@echo "reset-step             resets stepped through the crossings, RTL"
 	@echo "survivor-proofs        module proofs of the top's surviving mutants"
+	@echo "gating-proofs          module proofs of the top's clock gates against release 1.1"
+	@echo "gating-proofs-fault    the same proofs must fail on wrong gate enables"
 	@echo "stage-balance          worst path of each datapath stage of the placed tile"
 	@echo "stage-balance-routed   the same on the routed tile, sign-off extraction at SS"
 	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"

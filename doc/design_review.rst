@@ -11,8 +11,10 @@ Nassa-DSL Design Review
 ===========
 
 The plan was reviewed twice before design work by readers who were given
-only the requirements and the plan. Every finding is listed below with the
-fix that the specification adopted and the test or run that covers it. A
+only the requirements and the plan, and the clock gates of the top
+(items G1 to G7, release 1.2) once more in the same way before their RTL
+was merged. Every finding is listed below with the fix that the
+specification adopted and the test or run that covers it. A
 bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 ``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
 Item V1 was found in verification after the RTL freeze, and its fix column
@@ -171,6 +173,76 @@ gives its disposition.
      - ``top test=ahb`` reads STATUS back to back after an applied and a
        rejected write, and every top run checks bit 2 at 0 in every STATUS
        read
+   * - G1
+     - As worded in the first plan, the status copy's gate opened while a
+       request was pending, so it could copy the holding register while the
+       compute side rewrote it (a torn count) or copy pre-reset values back
+       after a compute reset.
+     - serious as worded
+     - The enable is the load condition of release 1.1: the synchronized
+       request toggle differs from the acknowledge, which holds for one
+       fabric cycle a round, or a compute reset is seen in the fabric
+       domain. Section 9.1 now names the signals.
+     - ``make gating-proofs`` (``dsl_cdc`` against release 1.1);
+       sign-off crossings (run d12); ``top test=config_race`` and
+       ``top test=compute_reset``
+   * - G2
+     - Registers behind a gate take their clock later than ungated ones by
+       the gate and its subtree, about 50 to 110 ps at SS, which costs
+       setup on port paths and between gated and ungated registers.
+     - serious
+     - The gates take clk from a tap of their own, with its own delay
+       chain, trimmed so that the registers behind the gates share the mean
+       arrival of the control region and the tiles (section 9.1). With the
+       gates on the control tap, the control region ended 131 ps late at SS
+       and the input paths into the tiles missed setup by 21.7 ps before the
+       ECO stage (run d12, first build).
+     - sign-off slack and clocks at the top (run d12); the flow's clock
+       report gives each group's offset from the tiles at SS and FF
+   * - G3
+     - Enable paths from ``cmd_valid`` and ``site_req_ready`` end at a gate,
+       which takes its enable at its own, earlier clock pin, and the top's
+       port budgets were not in the specification.
+     - moderate
+     - The top's port budgets are listed in section 11. Sign-off times
+       every gate's enable pin as a clock gating check.
+     - sign-off slack at the top, gating checks in both modes (run d12)
+   * - G4
+     - Nothing checked the claim that every output of a changed module
+       equals release 1.1's in every cycle, and gates whose enable is
+       exact give mutants that no test can catch.
+     - moderate
+     - Module proofs of release 1.2 against release 1.1 (section 12.3).
+       Surviving mutants are listed with their stimulus and reason.
+     - ``make gating-proofs`` and ``make gating-proofs-fault``; the top's
+       mutants (run m2)
+   * - G5
+     - The power saving was neither derived nor measured, and an RTL
+       activity file would not show it.
+     - moderate
+     - Section 10 derives the expected saving from the gated flops and
+       the enables' duty. Sign-off's power check simulates the final
+       netlist, gated clock nets included.
+     - sign-off power, release 1.1 against release 1.2 (runs d11, d12)
+   * - G6
+     - An unknown enable gives an unknown gated clock, where an enable
+       flop would hold.
+     - minor
+     - No enable is unknown once the local reset has been applied; the
+       four-state check simulates the netlists with the ICG cell's model.
+     - ``make reset-x`` on RTL and netlists (run d12)
+   * - G7
+     - Smaller points: an undefined term (fabric clear), clears from
+       registered resets only, ``scan_en`` to the gates' test enables,
+       clock slew at the gates, gated nets found by name, ``offset_step``
+       and ``size`` left ungated, and the RTL freeze.
+     - minor
+     - The clear is named; every clear is a registered reset or a
+       synchronous port reset; the flow finds the gated nets from the gate
+       cells, not from a list; ``offset_step`` and ``size`` stay ungated
+       for the reason in section 9.1; the RTL change names this review in
+       its commit, after the freeze of section 12.
+     - sign-off electrical and slack at the top, both modes (run d12)
 
 2. Open Cover
 =============

@@ -538,9 +538,9 @@ the gate narrows a load whose value nothing reads.
    * - F3
      - ``fabric_clk``
      - ``u_cdc``: ``bundle_copy``
-     - a status request not yet acknowledged, or a compute reset seen in the fabric domain
+     - the synchronized request toggle ``status_request_fabric`` differs from ``status_ack``, which holds for one fabric cycle a round, or a compute reset seen in the fabric domain
      - 153
-     - fabric clear
+     - fabric reset or link settling
    * - C1
      - ``clk``
      - ``u_cdc``: ``bundle_hold``
@@ -555,7 +555,7 @@ the gate narrows a load whose value nothing reads.
      - compute reset
    * - C3 to C6
      - ``clk``
-     - ``u_command``: ``entry[0]`` to ``entry[3]``, one gate each
+     - ``u_command``: the four queue entries (``gen_entry[0].stored`` to ``gen_entry[3].stored``), one gate each
      - a push to that entry
      - 4 x 66
      - low
@@ -576,7 +576,7 @@ the gate narrows a load whose value nothing reads.
      - ``u_sequencer``: ``setup_origin``, ``setup_coord``, ``setup_extent_m1``, ``setup_parity``, ``setup_offset``
      - a command popped, or setup reducing or multiplying (narrowed, see below)
      - 170
-     - compute reset
+     - low
    * - C10
      - ``clk``
      - ``u_sequencer``: ``origin``, ``extent_m1``, ``origin_offset``, ``parity_mode``
@@ -609,7 +609,7 @@ the gate narrows a load whose value nothing reads.
      - compute reset
    * - C15, C16
      - ``clk``
-     - ``u_credits``: ``request_column``, ``request_site``, one gate a row
+     - ``u_credits``: each row's request column and site (``gen_request[r].column``, ``gen_request[r].site``), one gate a row
      - a hand-out to that row
      - 2 x 27
      - low
@@ -652,12 +652,18 @@ The groups below stay ungated, each for the reason given.
      - 57
      - load in nearly every cycle or too small to pay for a gate (a gate costs about as much clock power as two to three flops)
 
-The tree of ``clk`` reaches each gate from the control region's tap of the
-trunk, and the tree builder builds a tree below each gate's output, whose
-nets it is given by name. The placer keeps each gate beside its registers,
-since its output net is a clock net of the gate's group alone. The spine
-registers are not gated, so the spine's rule of one mean arrival with the
-tiles is kept as before and ``make clock-skew`` checks it.
+The gates of ``clk`` take their clock from a tap of the trunk of their
+own, which runs beside the control region's tap, with its own delay chain
+and root buffer. The trim sets each chain so that the registers behind the
+gates, like the control region's plain registers and each column's spine
+registers, arrive at the mean arrival of the tiles' registers at SS and FF:
+a gate and the subtree below it take about 50 to 110 ps at SS, which the
+gated tap's shorter chain makes up. The flow places each gate at the middle
+of its registers, and the tree builder builds a tree below each gate's
+output, whose nets the flow finds from the gate cells. The gates of
+``fabric_clk`` hang on that clock's own tree. The spine registers are not
+gated, so the spine's rule of one mean arrival with the tiles is kept as
+before and ``make clock-skew`` checks it.
 
 10. Power
 =========
@@ -685,6 +691,22 @@ Tile ports                             Input max    Output max
 ``site_in_ready``, ``site_out_*``                   460 ps
 ``rst_n``                              444 ps
 ``tile_done``, ``tile_saturated``                   444 ps
+every port in mode shift               3.0 ns       3.0 ns
+=====================================  ===========  ===========
+
+The top's own ports take the budgets below, counted from the mean clock
+arrival of the top's registers. In release 1.2 the paths from ``cmd_valid``
+and ``site_req_ready`` end at clock gate enables as well as at registers
+(section 9.1). A gate takes its enable at its own clock pin, ahead of its
+registers' clock, so those paths have that much less time; sign-off times
+the gates' enable pins with the rest.
+
+=====================================  ===========  ===========
+Top ports                              Input max    Output max
+=====================================  ===========  ===========
+``clk`` domain, functional mode        444 ps       400 ps
+``fabric_clk`` domain, functional      800 ps       800 ps
+mode
 every port in mode shift               3.0 ns       3.0 ns
 =====================================  ===========  ===========
 
@@ -821,3 +843,53 @@ because a bank's number is written only while the bank is free. Mutant 108
 returns tile 7's credit with none used, which needs tile 7 to finish a site
 it was never handed (Nassa-DSL Interface Specification, section 5). Both
 rest on reading the RTL and on simulations not kept in the project.
+
+12.3 Module Proofs of the Top's Clock Gates
+-------------------------------------------
+
+Each module that gains gates in release 1.2 (section 9.1) must give the
+outputs of its release 1.1 copy in every cycle with ``scan_en`` at 0, and
+``make gating-proofs`` proves that on a miter of the two. The release 1.1
+copies are written by ``tests/gating/make_reference.py`` from commit c7e4972
+with their module names suffixed. The miters follow section 12.2: every
+output is asserted equal in every cycle, both copies start with every
+register at 0 and their reset asserted in the first cycle, and all inputs
+are free after that. No interface rule is assumed.
+
+The clocks are free inputs of the multiclock model, in which every edge is a
+step, so a gate and its registers are proved with the clock as it arrives
+and not as an enable. The two clocks of ``dsl_cdc`` are free and unrelated.
+The kit's model of the ICG cell cannot be read by the formal front end, so
+a behavioural model stands in for it: a latch that is transparent while the
+clock is low and holds ``ENA | SE``, ANDed with the clock. The reach task of
+each miter must see every gate's enable at 1 and at 0 out of reset and its
+gated clock pulse. A task passes only when its status is PASS, within
+600 s.
+
+The method of each miter is listed below.
+
+=============  ===========  ==========================================
+Module         Gates        Method
+=============  ===========  ==========================================
+dsl_ahb_regs   F1           PDR
+dsl_cdc        F2, F3, C1   PDR
+dsl_config     C2           PDR
+dsl_command    C3 to C6     PDR
+dsl_sequencer  C7 to C13    k-induction, 4 steps, with lemmas
+dsl_credits    C14 to C19   PDR, with ``dsl_counter`` inside
+=============  ===========  ==========================================
+
+PDR does not decide the sequencer's miter in 600 s. Its proof therefore
+carries lemmas, proved with the outputs, that every register of the two
+copies is equal in every cycle, except the setup registers, which are equal
+outside the idle state because C9 loads them there only on a pop.
+
+``make gating-proofs-fault`` must see six copies of the release 1.2 RTL,
+each written at run time by ``tests/gating/break_gate.py`` with one wrong
+gate enable, fail on the equality of the outputs: F1, F3, C2, C3 to C6 and
+C14 on their proofs, and C7 on a bounded run of the sequencer's miter
+without the lemmas, which would otherwise fail first.
+
+A register without a reset starts at 0 in both copies, so a difference
+that would show only from other power-up values is not covered, nor is
+mode ``shift``. The proofs read the RTL, not the netlist.
