@@ -40,10 +40,21 @@ proc extract_corners {} {
   write_spef $::eco_spef
 }
 
-# The SPEF is read again after each SDC while the netlist still matches it,
-# because a set_load read after it is timed wrongly until then.
+# The port budgets count from the mean clock arrival that the constraints
+# compute when they are read, so the SPEF is read before them. It is read
+# again after them while the netlist still matches it, because a set_load
+# read after it is timed wrongly until then.
+proc load_spef { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+}
+
 proc load_mode { mode { spef 1 } } {
   set ::clock_tree_built 1
+  if { $spef } {
+    load_spef
+  }
   if { $mode == "shift" } {
     source $::env(NASSA_SHIFT_SDC)
   } else {
@@ -51,9 +62,7 @@ proc load_mode { mode { spef 1 } } {
   }
   set_propagated_clock [all_clocks]
   if { $spef } {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::eco_spef
-    }
+    load_spef
   }
 }
 
