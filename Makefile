@@ -263,6 +263,14 @@ TOP_VT_DEF       = $(firstword $(wildcard $(BUILD)/nassa_dsl/final/nassa_dsl.def
 gate-share: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) flow/gate_share.py nassa_tile=$(TILE_NETLIST)*12 nassa_dsl=$(TOP_NETLIST)
 
+# The top's own power by kind and its clock gates' duty, from the last whole
+# sign-off run of the top
+POWER_RUN ?= $(BUILD)/signoff/nassa_dsl
+
+.PHONY: power-split
+power-split:
+	$(PYTHON) flow/power_split.py $(POWER_RUN)
+
 # Placed cells and utilization of the top's control region and spine
 region-use: $(TOP_OUT)/final/nassa_dsl.gds
 	NASSA_ODB=$(TOP_OUT)/final/nassa_dsl.odb $(PNR_EXE) -no_init -exit flow/top_region_use.tcl
@@ -317,6 +325,27 @@ scan-shift-fault: $(CELL_MODELS) $(TILE_PLACED_ODB)
 	$(call sim4_cmd,scan_shift_tb,$(SCAN_DIR)/broken.v $(SCAN_TB),$(CELL_MODELS),) > $(SCAN_DIR)/broken.log 2>&1 || true
 	@grep -q "SCAN SHIFT FAIL" $(SCAN_DIR)/broken.log || { echo "scan-shift-fault: a broken chain passed"; exit 1; }
 	@echo "scan-shift-fault: a broken chain fails, as it must"
+
+# Every chain of the top on its final netlist, with the routed tile: the
+# tiles' chains joined north to south, and the top's own two chains, whose
+# flops behind clock gates shift only if scan_en holds the gates open.
+TOP_SCAN_DIR := $(BUILD)/nassa_dsl/scan
+TOP_SCAN_TB  := tests/scan/top_scan_shift_tb.sv
+TOP_SCAN_NET := $(TOP_OUT)/final/nassa_dsl.v $(TILE_FINAL)/nassa_tile.v
+
+.PHONY: scan-shift-top scan-shift-top-fault
+scan-shift-top: $(CELL_MODELS) $(TOP_OUT)/final/nassa_dsl.gds $(TILE_FINAL)/nassa_tile.gds
+	@mkdir -p $(TOP_SCAN_DIR)
+	$(call sim4_cmd,top_scan_shift_tb,$(TOP_SCAN_NET) $(TOP_SCAN_TB),$(CELL_MODELS),) > $(TOP_SCAN_DIR)/shift.log 2>&1 || true
+	@grep "^chain" $(TOP_SCAN_DIR)/shift.log || true
+	@grep -q "SCAN SHIFT PASS" $(TOP_SCAN_DIR)/shift.log || { tail -5 $(TOP_SCAN_DIR)/shift.log; exit 1; }
+
+scan-shift-top-fault: $(CELL_MODELS) $(TOP_OUT)/final/nassa_dsl.gds $(TILE_FINAL)/nassa_tile.gds
+	@mkdir -p $(TOP_SCAN_DIR)
+	$(PYTHON) tests/scan/break_chain.py $(TOP_OUT)/final/nassa_dsl.v $(TOP_SCAN_DIR)/broken.v
+	$(call sim4_cmd,top_scan_shift_tb,$(TOP_SCAN_DIR)/broken.v $(TILE_FINAL)/nassa_tile.v $(TOP_SCAN_TB),$(CELL_MODELS),) > $(TOP_SCAN_DIR)/broken.log 2>&1 || true
+	@grep -q "SCAN SHIFT FAIL" $(TOP_SCAN_DIR)/broken.log || { echo "scan-shift-top-fault: a broken chain passed"; exit 1; }
+	@echo "scan-shift-top-fault: a broken chain of the top fails, as it must"
 
 # ------------------------------------------------------------------------------
 # Tile latency on the netlist
@@ -594,9 +623,10 @@ signoff:
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
-	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault reset-x reset-step reset-step-fault \
+	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault \
+	  reset-x reset-step reset-step-fault \
 	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
-	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff \
+	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff gate-share region-use power-split \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
 
@@ -677,7 +707,9 @@ help:
 	@echo "vt-share               SLVT share of the tile and of the design"
 	@echo "gate-share             flops behind a clock gate, synthesized netlists"
 	@echo "region-use             placed cells and use of the top's regions"
+	@echo "power-split            the top's own power by kind, gate duty (POWER_RUN)"
 	@echo "scan-shift             shift through every scan chain of the tile"
+	@echo "scan-shift-top         shift through every scan chain of the top, gates held open"
 	@echo "latency-netlist        tile latency on its latest netlist"
 	@echo "early                  sign-off's early checks on both levels"
 	@echo "front                  sign-off's front end on both levels"
