@@ -456,19 +456,18 @@ reset-step-fault:
 # ------------------------------------------------------------------------------
 # Module proofs of the top's surviving mutants
 # ------------------------------------------------------------------------------
-# Mutants 0, 1, 2 and 7 of the top's draw survive the bench. Each is proved
-# to change no output of its module on a miter of the module and a copy that
-# tests/proofs/mutate.py writes from the committed RTL. Mutant 0 holds only
-# under the AHB-Lite bus rule and mutant 7 only under the tile's bank-held
-# rule, which their harnesses assume. The reach task of each harness must
-# reach its cover points under the same assumptions. Every task must end in
-# PASS. Mutant 0 without its rule, mutant 7 without its rule and the caught
-# mutant 23 on mutant 2's miter must each end in FAIL on the equality of the
-# outputs.
+# Mutants 0, 1 and 6 of the top's draw survive the bench. Each is proved to
+# change no output of its module on a miter of the module and a copy that
+# tests/proofs/mutate.py writes from the committed RTL. Mutant 6 holds only
+# under the tile's bank-held rule, which its harness assumes. The sequencer's
+# gates run on the multiclock model with scan_en at 0. The reach task of each
+# harness must reach its cover points under the same assumptions. Every task
+# must end in PASS. Mutant 6 without its rule and the caught mutant 23 on
+# mutant 1's miter must each end in FAIL on the equality of the outputs.
 SBY             ?= sby
 PROOF_DIR       := $(BUILD)/proofs
-SURVIVORS       := 0 1 2 7
-SURVIVOR_FAULTS := 0:0:no_rule 7:7:no_rule 2:23:proof
+SURVIVORS       := 0 1 6
+SURVIVOR_FAULTS := 6:6:no_rule 1:23:proof
 
 # $(call sby_task,HARNESS,MUTANT,TASK,RUN): one task of a harness on a mutant,
 # leaving its first status word in $$status and its wall time in $$seconds

@@ -194,9 +194,9 @@ gives its disposition.
      - The gates take clk from a tap of their own, with its own delay
        chain, trimmed so that the registers behind the gates share the mean
        arrival of the control region and the tiles (section 9.1). With the
-       gates on the control tap, the control region ended 131 ps late at SS
-       and the input paths into the tiles missed setup by 21.7 ps before the
-       ECO stage (run d12, first build).
+       gates on the control tap, the trim found the control region 131 ps
+       late at SS, and 12.5 ps late with its delay chain emptied (run d12,
+       first build).
      - sign-off slack and clocks at the top (run d12); the flow's clock
        report gives each group's offset from the tiles at SS and FF
    * - G3

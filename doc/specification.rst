@@ -675,6 +675,30 @@ as 0.5% inside the tile and 2.5% from the top's feed points to the tile pins.
 The feed points model the chip's bumps at a 50 um pitch per rail, each as
 the points of the M9 straps under its 16 um pad.
 
+10.1 Saving of the Top's Clock Gates
+------------------------------------
+
+At the workload, almost all of the power of the top's own cells is clock
+power: in release 1.1 (run d11, sign-off power at TT) the top without its
+tiles took 4.956 mW, of which the 1,767 flops took 2.317 mW (1.311 uW a
+flop, nearly all at the clock pin) and the control region's and fabric
+trees 0.953 mW (0.578 uW for each of their 1,650 sinks). A gated flop and
+its share of the tree draw that power only in the cycles in which its gate
+is open. The workload hands out a site and takes one back every 8.6 cycles
+or so, and the status copy runs a round every 9 to 10 cycles, so the
+enables are high in about 7% of the cycles, weighted by the flops behind
+them (the walk position, the used counts, the event counters and the
+status copies are the busy ones; the queue entries, the configuration and
+the walk bounds are almost always closed). The expected saving is then
+
+  1,443 x (1.311 + 0.578) uW x (1 - 0.07) - 22 x 2.5 x 1.311 uW = 2.46 mW,
+
+the last term being the gates' own clock pins at about 2.5 flops each, so
+that the top's own power should fall from 4.956 to about 2.5 mW, and the
+whole macro's by about 1.4%. The trunk and the spine registers are not
+gated and keep their 1.05 mW. The measured figures are in the Nassa-DSL run
+record of release 1.2.
+
 11. Budgets
 ===========
 
@@ -788,51 +812,59 @@ simulation with resets of the minimum length.
 
 The sign-off command's proofs cannot decide a mutant of the flat top within
 the CPU time that each is given, so seven of the top's mutants survive the
-bench. Four of them, 0, 1, 2 and 7, change no output of their module, and
-``make survivor-proofs`` proves that on a miter of the original module and a
-mutated copy, which ``tests/proofs/mutate.py`` writes at run time from the
-committed RTL. Every output of the two copies is asserted equal in every
-cycle. Both copies start with every register at 0 and their reset asserted
-in the first cycle, and all inputs are free after that, but for the
-interface rule that a harness assumes. A register without a reset therefore
-starts at 0 in both copies, so a difference that would show only from other
-power-up values is not covered. A cover task of each harness shows that the
-assumptions leave the mutated logic reachable. A task passes only when its
-status is PASS; an undecided proof, a time-out (240 s) or a missing tool
+bench in the draw of release 1.2 (run m2), which still meets the limits: 26
+of 30 caught against 85 %, and 17 of 20 control mutants against 70 %. Three
+of them, 0, 1 and 6, change
+no output of their module, and ``make survivor-proofs`` proves that on a
+miter of the original module and a mutated copy, which
+``tests/proofs/mutate.py`` writes at run time from the committed RTL. Every
+output of the two copies is asserted equal in every cycle. Both copies start
+with every register at 0 and their reset asserted in the first cycle, and
+all inputs are free after that, but for the interface rule that a harness
+assumes. A register without a reset therefore starts at 0 in both copies, so
+a difference that would show only from other power-up values is not covered.
+A cover task of each harness shows that the assumptions leave the mutated
+logic reachable. A task passes only when its status is PASS; an undecided
+proof, a time-out (240 s, 600 s for ``dsl_sequencer``) or a missing tool
 fails it.
+
+The draw of release 1.2 no longer holds the ``dsl_ahb_regs`` mutant of
+release 1.1, so its miter was removed. Mutants 1, 2 and 7 of release 1.1 are
+drawn again as 0, 1 and 6 with the same change. The gates of
+``dsl_sequencer`` run on the multiclock model with the ICG model of section
+12.3 and ``scan_en`` held at 0. Its reach task also holds the clock to one
+edge a step, because with a free clock the search had not passed step 75 of
+the 81 that the cover needs after 8 minutes.
+
+The harness of each mutant is listed below.
 
 ========  ====================  ===============================  ================
 Mutant    Module                Assumption                       Method
 ========  ====================  ===============================  ================
-0         dsl_ahb_regs          HREADY low while the slave       PDR
-                                holds HREADYOUT low (AHB-Lite)
-1         dsl_sequencer         none                             k-induction, 3
-2         tile_input            none                             PDR
-7         tile_output behind    bank-held rule                   k-induction, 3
+0         dsl_sequencer         ``scan_en`` at 0                 k-induction, 4
+1         tile_input            none                             PDR
+6         tile_output behind    bank-held rule                   k-induction, 3
           tile_renormalizer
 ========  ====================  ===============================  ================
 
-Mutant 0 loads ``data_word`` in the launch phase of a configuration write.
-The slave holds HREADYOUT low in that phase, and the AHB-Lite bus then
-drives HREADY low (Nassa-DSL Interface Specification, sections 7 and 7.2),
-so no transfer reaches it. Mutant 1 leaves the t coordinate of a finished
-walk unreturned, and the next command reloads it before it is used. Mutant 2
-sets a bit of ``direction_beat`` during the local beats, and the bit is
-cleared before the direction beats. Mutant 7 drops the fit term of one
-mantissa from the saturation flag. A mantissa that does not fit occurs only
-with a clamped exponent, which sets the flag as well, provided that a
-finished bank is neither written nor finished again until the renormalizer
-releases it (section 4.2). The flag of ``tile_output`` alone, with its
-result inputs free, does differ, so the miter includes the renormalizer.
-The proofs of 1 and 7 carry lemmas on internal registers, proved with the
-outputs, so that the induction closes.
+Mutant 0 leaves the t coordinate of a finished walk unreturned, and the next
+command reloads it before it is used. Mutant 1 sets a bit of
+``direction_beat`` during the local beats, and the bit is cleared before the
+direction beats. Mutant 6 drops the fit term of one mantissa from the
+saturation flag. A mantissa that does not fit occurs only with a clamped
+exponent, which sets the flag as well, provided that a finished bank is
+neither written nor finished again until the renormalizer releases it
+(section 4.2). The flag of ``tile_output`` alone, with its result inputs
+free, does differ, so the miter includes the renormalizer. The proofs of 0
+and 6 carry lemmas on internal registers, proved with the outputs, so that
+the induction closes.
 
-``make survivor-proofs-fault`` must see three proofs fail on the equality of
-the outputs: mutant 0 without the AHB-Lite rule, mutant 7 without the
-bank-held rule, and mutant 23, which the bench catches, on the tile_input
-miter.
+``make survivor-proofs-fault`` must see two proofs fail on the equality of
+the outputs: mutant 6 without the bank-held rule, and mutant 23, which the
+bench catches, on the tile_input miter. The sequencer's miter has no fault
+case.
 
-The other three survivors are not proved. Mutant 11 clocks one accumulator
+The other four survivors are not proved. Mutant 10 clocks one accumulator
 gate of tile 0 on the falling edge: in zero-delay simulation the register
 takes the same sum half a cycle early, and the only output it can change is
 bit 32 of tile 0's ``site_out_data`` while ``site_out_valid[0]`` is 0, after
@@ -841,8 +873,17 @@ interface leaves undefined. Mutant 94 loads a renormalizer's site number
 outside its start cycle, which takes the same number with ``scan_en`` at 0,
 because a bank's number is written only while the bank is free. Mutant 108
 returns tile 7's credit with none used, which needs tile 7 to finish a site
-it was never handed (Nassa-DSL Interface Specification, section 5). Both
-rest on reading the RTL and on simulations not kept in the project.
+it was never handed (Nassa-DSL Interface Specification, section 5).
+Mutant 102, new in this draw, forces the idle state's match of the setup
+case in the logic of ``setup_offset``. The bench sends commands with
+y, z and t origins other than 0, whose offsets a cleared multiply step
+would spoil, so in the netlist's tree of two-way selects the multiply
+branch takes precedence, and the forced match changes ``setup_offset`` only
+in the reduce state, where it holds the 0 that the pop loaded. In the full
+state, where release 1.1 clocked the registers and the forced match would
+have cleared a held offset, gate C9 is closed. These four rest on reading
+the RTL or the netlist's structure and on simulations not kept in the
+project.
 
 12.3 Module Proofs of the Top's Clock Gates
 -------------------------------------------

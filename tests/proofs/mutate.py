@@ -12,24 +12,14 @@ import sys
 # piece of text of one file. Every replacement gives the same function as the
 # drawn change at the netlist pin that the draw names.
 MUTANTS = {
-    # data_word's decode of PHASE_LAUNCH never matches (phase[1] forced to 1),
-    # so data_word takes the idle branch's load in the launch phase
-    0: (
-        "rtl/top/dsl_ahb_regs.sv",
-        "        PHASE_LAUNCH: begin\n"
-        "          if (compute_in_reset) begin\n",
-        "        PHASE_LAUNCH: begin\n"
-        "          if (access) data_word <= access_word;\n"
-        "          if (compute_in_reset) begin\n",
-    ),
     # the walk's last-step term no longer returns t
-    1: (
+    0: (
         "rtl/top/dsl_sequencer.sv",
         "assign dim_return[3]  = dim_last[1] & dim_last[2] & dim_last[3];",
         "assign dim_return[3]  = dim_last[1] & dim_last[2] & 1'b0;",
     ),
     # the header branch's held direction_beat gets bit 1 forced to 1
-    2: (
+    1: (
         "rtl/tile/tile_input.sv",
         "          in_header   <= 1'b0;\n",
         "          in_header   <= 1'b0;\n"
@@ -37,7 +27,7 @@ MUTANTS = {
     ),
     # the fit term of mantissa 11 (color 1, spin 1, imaginary) is dropped, the
     # bit of saturated_value that the draw changed
-    7: (
+    6: (
         "rtl/tile/tile_output.sv",
         "assign saturated_value[c][s][p] = !result_fits[c][s][p] || overflow;",
         "assign saturated_value[c][s][p] = (((c == 1) && (s == 1) && (p == 1)) ? 1'b0\n"

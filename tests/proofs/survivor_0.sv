@@ -1,153 +1,121 @@
 // =============================================================================
-// survivor_0.sv : miter of dsl_ahb_regs and its mutant
+// survivor_0.sv : miter of dsl_sequencer and its mutant
 // =============================================================================
 
 module survivor_0 (
-  input logic        fabric_clk,
-  input logic        fabric_rst_n,
-  input logic        ahb_sel,
-  input logic [11:0] ahb_addr,
-  input logic [1:0]  ahb_trans,
-  input logic        ahb_write,
-  input logic [2:0]  ahb_size,
-  input logic [31:0] ahb_wdata,
-  input logic        ahb_ready,
-  input logic        write_pending,
-  input logic        write_done,
-  input logic        write_ok,
-  input logic        link_settling,
-  input logic        compute_in_reset,
-  input logic        copy_valid,
-  input logic        copy_enable,
-  input logic [15:0] copy_tile_mask,
-  input logic [31:0] copy_lattice,
-  input logic [2:0]  copy_credit_limit,
-  input logic        copy_busy,
-  input logic        copy_queue_full,
-  input logic [31:0] copy_issued,
-  input logic [31:0] copy_completed,
-  input logic [31:0] copy_saturated,
-  input logic        sweep_event
+  input logic        clk,
+  input logic        core_reset,
+  input logic [31:0] lattice,
+  input logic        lattice_load,
+  input logic        queue_valid,
+  input logic [65:0] queue_data,
+  input logic        site_take,
+  input logic        scan_en
 );
 
   // Both copies start with every register at 0 and reset held in the first
-  // cycle. Every input is free from then on, reset included.
+  // cycle. Every input is free from then on, reset included, but scan_en,
+  // which is held at 0.
   logic started = 1'b0;
 
-  always_ff @(posedge fabric_clk) begin
+  always_ff @(posedge clk) begin
     started <= 1'b1;
   end
 
   always_comb begin
-    if (!started) assume (!fabric_rst_n);
+    if (!started) assume (core_reset);
+    assume (!scan_en);
   end
+
+  // The reach task alone holds the clock to one edge a step, to shorten the
+  // search for its cover.
+`ifdef REGULAR_CLOCK
+  survivor_0_clock u_clock (
+    .clk (clk)
+  );
+`endif
 
   // original and mutant
   typedef struct packed {
-    logic        ahb_readyout;
-    logic [31:0] ahb_rdata;
-    logic        ahb_resp;
-    logic        irq;
-    logic        write_start;
-    logic [1:0]  write_select;
-    logic [31:0] write_data;
-    logic [3:0]  write_strobe;
+    logic        queue_pop;
+    logic        site_valid;
+    logic [23:0] site_index;
+    logic        busy;
   } outputs_t;
 
   outputs_t original;
   outputs_t mutant;
 
-  dsl_ahb_regs u_original (
-    .fabric_clk        (fabric_clk),
-    .fabric_rst_n      (fabric_rst_n),
-    .ahb_sel           (ahb_sel),
-    .ahb_addr          (ahb_addr),
-    .ahb_trans         (ahb_trans),
-    .ahb_write         (ahb_write),
-    .ahb_size          (ahb_size),
-    .ahb_wdata         (ahb_wdata),
-    .ahb_ready         (ahb_ready),
-    .ahb_readyout      (original.ahb_readyout),
-    .ahb_rdata         (original.ahb_rdata),
-    .ahb_resp          (original.ahb_resp),
-    .irq               (original.irq),
-    .write_start       (original.write_start),
-    .write_select      (original.write_select),
-    .write_data        (original.write_data),
-    .write_strobe      (original.write_strobe),
-    .write_pending     (write_pending),
-    .write_done        (write_done),
-    .write_ok          (write_ok),
-    .link_settling     (link_settling),
-    .compute_in_reset  (compute_in_reset),
-    .copy_valid        (copy_valid),
-    .copy_enable       (copy_enable),
-    .copy_tile_mask    (copy_tile_mask),
-    .copy_lattice      (copy_lattice),
-    .copy_credit_limit (copy_credit_limit),
-    .copy_busy         (copy_busy),
-    .copy_queue_full   (copy_queue_full),
-    .copy_issued       (copy_issued),
-    .copy_completed    (copy_completed),
-    .copy_saturated    (copy_saturated),
-    .sweep_event       (sweep_event)
+  dsl_sequencer u_original (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .lattice      (lattice),
+    .lattice_load (lattice_load),
+    .queue_valid  (queue_valid),
+    .queue_data   (queue_data),
+    .queue_pop    (original.queue_pop),
+    .site_valid   (original.site_valid),
+    .site_index   (original.site_index),
+    .site_take    (site_take),
+    .busy         (original.busy),
+    .scan_en      (scan_en)
   );
 
-  dsl_ahb_regs_mutant u_mutant (
-    .fabric_clk        (fabric_clk),
-    .fabric_rst_n      (fabric_rst_n),
-    .ahb_sel           (ahb_sel),
-    .ahb_addr          (ahb_addr),
-    .ahb_trans         (ahb_trans),
-    .ahb_write         (ahb_write),
-    .ahb_size          (ahb_size),
-    .ahb_wdata         (ahb_wdata),
-    .ahb_ready         (ahb_ready),
-    .ahb_readyout      (mutant.ahb_readyout),
-    .ahb_rdata         (mutant.ahb_rdata),
-    .ahb_resp          (mutant.ahb_resp),
-    .irq               (mutant.irq),
-    .write_start       (mutant.write_start),
-    .write_select      (mutant.write_select),
-    .write_data        (mutant.write_data),
-    .write_strobe      (mutant.write_strobe),
-    .write_pending     (write_pending),
-    .write_done        (write_done),
-    .write_ok          (write_ok),
-    .link_settling     (link_settling),
-    .compute_in_reset  (compute_in_reset),
-    .copy_valid        (copy_valid),
-    .copy_enable       (copy_enable),
-    .copy_tile_mask    (copy_tile_mask),
-    .copy_lattice      (copy_lattice),
-    .copy_credit_limit (copy_credit_limit),
-    .copy_busy         (copy_busy),
-    .copy_queue_full   (copy_queue_full),
-    .copy_issued       (copy_issued),
-    .copy_completed    (copy_completed),
-    .copy_saturated    (copy_saturated),
-    .sweep_event       (sweep_event)
+  dsl_sequencer_mutant u_mutant (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .lattice      (lattice),
+    .lattice_load (lattice_load),
+    .queue_valid  (queue_valid),
+    .queue_data   (queue_data),
+    .queue_pop    (mutant.queue_pop),
+    .site_valid   (mutant.site_valid),
+    .site_index   (mutant.site_index),
+    .site_take    (site_take),
+    .busy         (mutant.busy),
+    .scan_en      (scan_en)
   );
-
-  // AHB-Lite bus rule
-  // HREADY is the HREADYOUT of the slave in its data phase, so it is low
-  // while this slave holds ahb_readyout low (Nassa-DSL Interface
-  // Specification, sections 7 and 7.2). The fault task leaves it out.
-`ifndef WITHOUT_AHB_RULE
-  always_comb begin
-    if (!original.ahb_readyout) assume (!ahb_ready);
-  end
-`endif
 
   // every output in every cycle
   always_comb begin
     outputs_equal: assert (mutant == original);
   end
 
+  // Lemmas for the induction
+  // The mutant leaves the t coordinate, its step and its offset unreturned at
+  // the end of a walk, and the row-start sums formed from them after it. All
+  // other state is equal in every cycle, those only while a walk runs.
+`define SAME(name) (u_original.name == u_mutant.name)
+
+  always_comb begin
+    assert (`SAME(size) && `SAME(lattice_load_q));
+    assert (`SAME(stride_phase) && `SAME(stride_step) && `SAME(stride_sum) && `SAME(stride_bits));
+    assert (`SAME(stride_z) && `SAME(stride_t));
+    assert (`SAME(setup_state) && `SAME(setup_step) && `SAME(setup_parity));
+    assert (`SAME(setup_origin) && `SAME(setup_coord) && `SAME(setup_extent_m1) && `SAME(setup_offset));
+    assert (`SAME(walk_active) && `SAME(walk_row_start));
+    assert (`SAME(origin) && `SAME(extent_m1) && `SAME(parity_mode) && `SAME(origin_offset));
+    for (int d = 0; d < 3; d++) begin
+      assert (`SAME(coord[d]) && `SAME(step[d]));
+    end
+    for (int d = 0; d < 2; d++) begin
+      assert (`SAME(offset[d]) && `SAME(offset_step[d]));
+    end
+    assert (`SAME(out_valid) && `SAME(out_index));
+
+    if (u_original.walk_active) begin
+      assert (`SAME(coord[3]) && `SAME(step[3]) && `SAME(offset[2]));
+    end
+    if (u_original.walk_active && !u_original.walk_row_start) begin
+      assert (`SAME(row_base) && `SAME(row_parity) && `SAME(offset_step[2]));
+    end
+  end
+
+`undef SAME
+
   // reachable under the assumptions
   always_comb begin
-    cover (started && original.write_start);
-    cover (started && original.ahb_resp);
+    cover (u_original.coord[3] != u_mutant.coord[3]);
   end
 
 endmodule

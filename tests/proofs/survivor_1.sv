@@ -1,15 +1,14 @@
 // =============================================================================
-// survivor_1.sv : miter of dsl_sequencer and its mutant
+// survivor_1.sv : miter of tile_input and its mutant
 // =============================================================================
 
 module survivor_1 (
-  input logic        clk,
-  input logic        core_reset,
-  input logic [31:0] lattice,
-  input logic        lattice_load,
-  input logic        queue_valid,
-  input logic [65:0] queue_data,
-  input logic        site_take
+  input logic         clk,
+  input logic         reset,
+  input logic         site_in_valid,
+  input logic [127:0] site_in_data,
+  input logic         header_open,
+  input logic [1:0]   buffer_release
 );
 
   // Both copies start with every register at 0 and reset held in the first
@@ -21,46 +20,65 @@ module survivor_1 (
   end
 
   always_comb begin
-    if (!started) assume (core_reset);
+    if (!started) assume (reset);
   end
 
   // original and mutant
   typedef struct packed {
-    logic        queue_pop;
-    logic        site_valid;
-    logic [23:0] site_index;
-    logic        busy;
+    logic         site_in_ready;
+    logic         beat_valid;
+    logic [127:0] beat_data;
+    logic         beat_header;
+    logic         beat_site;
+    logic         beat_clover;
+    logic         beat_spinor;
+    logic         beat_link;
+    logic [3:0]   beat_index;
+    logic [2:0]   beat_direction;
+    logic [2:0]   next_direction;
   } outputs_t;
 
   outputs_t original;
   outputs_t mutant;
 
-  dsl_sequencer u_original (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .lattice      (lattice),
-    .lattice_load (lattice_load),
-    .queue_valid  (queue_valid),
-    .queue_data   (queue_data),
-    .queue_pop    (original.queue_pop),
-    .site_valid   (original.site_valid),
-    .site_index   (original.site_index),
-    .site_take    (site_take),
-    .busy         (original.busy)
+  tile_input u_original (
+    .clk            (clk),
+    .reset          (reset),
+    .site_in_valid  (site_in_valid),
+    .site_in_data   (site_in_data),
+    .site_in_ready  (original.site_in_ready),
+    .header_open    (header_open),
+    .buffer_release (buffer_release),
+    .beat_valid     (original.beat_valid),
+    .beat_data      (original.beat_data),
+    .beat_header    (original.beat_header),
+    .beat_site      (original.beat_site),
+    .beat_clover    (original.beat_clover),
+    .beat_spinor    (original.beat_spinor),
+    .beat_link      (original.beat_link),
+    .beat_index     (original.beat_index),
+    .beat_direction (original.beat_direction),
+    .next_direction (original.next_direction)
   );
 
-  dsl_sequencer_mutant u_mutant (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .lattice      (lattice),
-    .lattice_load (lattice_load),
-    .queue_valid  (queue_valid),
-    .queue_data   (queue_data),
-    .queue_pop    (mutant.queue_pop),
-    .site_valid   (mutant.site_valid),
-    .site_index   (mutant.site_index),
-    .site_take    (site_take),
-    .busy         (mutant.busy)
+  tile_input_mutant u_mutant (
+    .clk            (clk),
+    .reset          (reset),
+    .site_in_valid  (site_in_valid),
+    .site_in_data   (site_in_data),
+    .site_in_ready  (mutant.site_in_ready),
+    .header_open    (header_open),
+    .buffer_release (buffer_release),
+    .beat_valid     (mutant.beat_valid),
+    .beat_data      (mutant.beat_data),
+    .beat_header    (mutant.beat_header),
+    .beat_site      (mutant.beat_site),
+    .beat_clover    (mutant.beat_clover),
+    .beat_spinor    (mutant.beat_spinor),
+    .beat_link      (mutant.beat_link),
+    .beat_index     (mutant.beat_index),
+    .beat_direction (mutant.beat_direction),
+    .next_direction (mutant.next_direction)
   );
 
   // every output in every cycle
@@ -68,41 +86,9 @@ module survivor_1 (
     outputs_equal: assert (mutant == original);
   end
 
-  // Lemmas for the induction
-  // The mutant leaves the t coordinate, its step and its offset unreturned at
-  // the end of a walk, and the row-start sums formed from them after it. All
-  // other state is equal in every cycle, those only while a walk runs.
-`define SAME(name) (u_original.name == u_mutant.name)
-
-  always_comb begin
-    assert (`SAME(size) && `SAME(lattice_load_q));
-    assert (`SAME(stride_phase) && `SAME(stride_step) && `SAME(stride_sum) && `SAME(stride_bits));
-    assert (`SAME(stride_z) && `SAME(stride_t));
-    assert (`SAME(setup_state) && `SAME(setup_step) && `SAME(setup_parity));
-    assert (`SAME(setup_origin) && `SAME(setup_coord) && `SAME(setup_extent_m1) && `SAME(setup_offset));
-    assert (`SAME(walk_active) && `SAME(walk_row_start));
-    assert (`SAME(origin) && `SAME(extent_m1) && `SAME(parity_mode) && `SAME(origin_offset));
-    for (int d = 0; d < 3; d++) begin
-      assert (`SAME(coord[d]) && `SAME(step[d]));
-    end
-    for (int d = 0; d < 2; d++) begin
-      assert (`SAME(offset[d]) && `SAME(offset_step[d]));
-    end
-    assert (`SAME(out_valid) && `SAME(out_index));
-
-    if (u_original.walk_active) begin
-      assert (`SAME(coord[3]) && `SAME(step[3]) && `SAME(offset[2]));
-    end
-    if (u_original.walk_active && !u_original.walk_row_start) begin
-      assert (`SAME(row_base) && `SAME(row_parity) && `SAME(offset_step[2]));
-    end
-  end
-
-`undef SAME
-
   // reachable under the assumptions
   always_comb begin
-    cover (u_original.coord[3] != u_mutant.coord[3]);
+    cover (u_original.direction_beat != u_mutant.direction_beat);
   end
 
 endmodule

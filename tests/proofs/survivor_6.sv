@@ -1,8 +1,8 @@
 // =============================================================================
-// survivor_7.sv : miter of tile_output and its mutant behind the renormalizer
+// survivor_6.sv : miter of tile_output and its mutant behind the renormalizer
 // =============================================================================
 
-module survivor_7 (
+module survivor_6 (
   input logic                            clk,
   input logic                            reset,
   input logic                            port_reset,
