@@ -292,6 +292,42 @@ give the figure.
      - 644.5 x 219.2 um die
      - `r1_1_release.rst`_
 
+   * - e1
+     - top
+     - 0a5d12d
+     - ECO stage on release 1.1's layout, sign-off timing
+     - +5.6
+     - 0
+     - +10.7
+     - 1 track
+     - not run
+     - 644.5 x 219.2 um die
+     - `d12_gates_eco.rst`_
+
+   * - d12
+     - top
+     - 9ad6bae
+     - sign-off but mutants, clock gates and ECO stage
+     - +6.1
+     - 0
+     - +11.2
+     - 4 tracks
+     - 0 (286 windows)
+     - 644.5 x 219.2 um die
+     - `d12_gates_eco.rst`_
+
+   * - m2
+     - top
+     - 9ad6bae
+     - front end with mutants: 26 of 30, 17 of 20 control, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `d12_gates_eco.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -307,3 +343,4 @@ give the figure.
 .. _r1_0_release.rst: r1_0_release.rst
 .. _d10_margin_patience.rst: d10_margin_patience.rst
 .. _r1_1_release.rst: r1_1_release.rst
+.. _d12_gates_eco.rst: d12_gates_eco.rst
