@@ -88,15 +88,17 @@ Clock              Period       Use
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 The macro's own clock trees give the insertion delays below, as the mean
-arrival at the registers that time the ports (layouts of runs t08 and d10,
-hand-off run handoff-20261224T172847Z). The chip's tree should be balanced
-to these figures at the macro's clock pins.
+arrival at the registers that time the ports (layouts of runs t08 and d12,
+hand-off run handoff-20261224T235139Z). The chip's tree should be balanced
+to these figures at the macro's clock pins. Release 1.2's clock gates
+lengthened the fabric clock's tree from 117 to 182 ps at SS, since most of
+its registers now sit behind a gate.
 
 =================  ===========  ===========
 Clock              SS           FF
 =================  ===========  ===========
-``clk``            498 ps       322 ps
-``fabric_clk``     117 ps       72 ps
+``clk``            515 ps       331 ps
+``fabric_clk``     182 ps       101 ps
 =================  ===========  ===========
 
 ``rst_n`` may be asserted and released at any time. It must stay low for at
@@ -186,16 +188,76 @@ holds for its own corner only, and its comments name the pin and the mean
 arrival of the registers.
 
 The arrivals in the top's files are listed below, in ps (hand-off run
-handoff-20261224T172847Z). Both modes have the same pins.
+handoff-20261224T235139Z, release 1.2, whose clock gates changed the
+registers nearest the mean; the pins differ by mode).
 
-==============  ======  ===========================================  ======  ======  ======
-Clock           Corner  Register clock pin                           Mean    Early   Late
-==============  ======  ===========================================  ======  ======  ======
-``clk``         SS      ``u_cdc.bundle_hold[70]$_DFFE_PP_/CLK``      498.4   462.1   534.8
-``clk``         FF      ``u_command.entry[2][12]$_DFFE_PP_/CLK``     321.7   298.9   344.5
-``fabric_clk``  SS      ``u_cdc.bundle_copy[56]$_SDFFE_PP0P_/CLK``   116.6   107.9   125.3
-``fabric_clk``  FF      ``u_cdc.bundle_copy[40]$_SDFFE_PP0P_/CLK``   71.5    66.5    76.4
-==============  ======  ===========================================  ======  ======  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 42 10 10 10
+
+   * - Mode
+     - Clock
+     - Corner
+     - Register clock pin
+     - Mean
+     - Early
+     - Late
+   * - func
+     - ``clk``
+     - SS
+     - ``u_sequencer.stride_sum[1]$_DFF_P_/CLK``
+     - 515.3
+     - 476.9
+     - 553.6
+   * - func
+     - ``clk``
+     - FF
+     - ``u_cdc.bundle_hold[5]$_DFF_P_/CLK``
+     - 331.0
+     - 306.8
+     - 355.1
+   * - func
+     - ``fabric_clk``
+     - SS
+     - ``u_cdc.write_data_q[29]$_DFF_P_/CLK``
+     - 182.2
+     - 153.0
+     - 179.1
+   * - func
+     - ``fabric_clk``
+     - FF
+     - ``u_cdc.write_data_q[29]$_DFF_P_/CLK``
+     - 101.4
+     - 85.8
+     - 99.5
+   * - shift
+     - ``clk``
+     - SS
+     - ``u_reset.u_reset_sync.stage[1]$_DFF_P_/CLK``
+     - 509.1
+     - 472.2
+     - 546.0
+   * - shift
+     - ``clk``
+     - FF
+     - ``u_sequencer.offset_step[1][15]$_DFF_P_/CLK``
+     - 326.2
+     - 303.4
+     - 349.0
+   * - shift
+     - ``fabric_clk``
+     - SS
+     - ``u_ahb_regs.irq_enable$_SDFFE_PP0P_/CLK``
+     - 98.1
+     - 91.8
+     - 104.8
+   * - shift
+     - ``fabric_clk``
+     - FF
+     - ``u_ahb_regs.irq_enable$_SDFFE_PP0P_/CLK``
+     - 54.6
+     - 51.1
+     - 58.2
 
 Each hand-off SDC is checked in sessions of one corner. The project's SDC is
 read with the sign-off helper on the routed layout in OpenROAD, as the
@@ -207,7 +269,7 @@ from an input and at every output, must agree to 1 ps. A session that
 fails, a loaded net without parasitics, an endpoint timed on one side only,
 or a hand-off SDC that still loads the helper fails the check.
 ``build/handoff/reports/LEVEL_sdc.txt`` gives the slacks, the pins and
-their arrivals. The largest differences of run handoff-20261224T172847Z are
+their arrivals. The largest differences of run handoff-20261224T235139Z are
 listed below.
 
 ==========  =====  ============  ============

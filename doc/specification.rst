@@ -696,8 +696,9 @@ the walk bounds are almost always closed). The expected saving is then
 the last term being the gates' own clock pins at about 2.5 flops each, so
 that the top's own power should fall from 4.956 to about 2.5 mW, and the
 whole macro's by about 1.4%. The trunk and the spine registers are not
-gated and keep their 1.05 mW. The measured figures are in the Nassa-DSL run
-record of release 1.2.
+gated and keep their 1.05 mW. Sign-off measured 2.525 mW for the top's own
+logic and 174.7 mW for the macro (runs d12 and d13; the record of runs e1,
+d12 and m2 gives the figures by kind).
 
 11. Budgets
 ===========

@@ -328,6 +328,30 @@ give the figure.
      - -
      - `d12_gates_eco.rst`_
 
+   * - t10
+     - tile
+     - 13be4cc
+     - SIGNOFF PASS (make signoff, record and release runs, release 1.2)
+     - +20.2
+     - 0
+     - +8.7
+     - 2 tracks
+     - 0
+     - 61.6 % of 9,824 um2
+     - `r1_2_release.rst`_
+
+   * - d13
+     - top
+     - 13be4cc
+     - SIGNOFF PASS (record and release runs); make signoff FAIL on record alone (release 1.1 figures)
+     - +6.1
+     - 0
+     - +11.2
+     - 4 tracks
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_2_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -344,3 +368,4 @@ give the figure.
 .. _d10_margin_patience.rst: d10_margin_patience.rst
 .. _r1_1_release.rst: r1_1_release.rst
 .. _d12_gates_eco.rst: d12_gates_eco.rst
+.. _r1_2_release.rst: r1_2_release.rst

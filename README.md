@@ -9,29 +9,34 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 <img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d12)" width="640">
 
-**Release 1.2: clock gates at the top and a timing ECO stage.** Release
-1.2 is built from the commit that these lines first came with; its release
-runs and their verdicts are recorded in [runs/README.rst](runs/README.rst)
-once they have run. Release 1.1 is commit c7e4972 (tile SIGNOFF PASS, top
-open on its mutants alone, [runs/r1_1_release.rst](runs/r1_1_release.rst)),
+**Release 1.2, commit 13be4cc. Signed off: SIGNOFF PASS at both levels.**
+Release 1.2 adds 22 clock gates to the top's own logic, holding 1,443 of
+its 1,767 flops (section 9.1 of the specification), on a trunk tap of their
+own, and a scripted ECO stage after detailed routing that repairs hold,
+setup and design rules on extracted wires and routes the changes
+incrementally. The tile is release 1.1's: its database, views and stamps
+equal those of release 1.1 by their hashes. With the lock present, the
+whole sign-off command gave SIGNOFF PASS at both levels in the record runs
+and in the release runs (`--release`); nothing is pending. In `make
+signoff` from a clean clone of 13be4cc (runs t10 and d13, 119 minutes) the
+tile had SIGNOFF PASS and the top failed the `record` check alone, because
+the release commit's `runs/signoff.csv` still held release 1.1's figures;
+the record run then wrote release 1.2's, which the commit after the release
+holds. Every own check passed and every fault case failed as it must.
+[runs/r1_2_release.rst](runs/r1_2_release.rst) holds the verdict tables,
+the figures against release 1.1, the changes and what was not run.
+
+Release 1.1 is commit c7e4972 (tile SIGNOFF PASS, top failing its release
+run on its mutants alone, [runs/r1_1_release.rst](runs/r1_1_release.rst)),
 and release 1.0 is commit d4f7051
 ([runs/r1_0_release.rst](runs/r1_0_release.rst)).
 
-Release 1.2 adds 22 clock gates to the top's own logic, holding 1,443 of its
-1,767 flops (section 9.1 of the specification), on a trunk tap of their
-own, and a scripted ECO stage after detailed routing that repairs hold,
-setup and design rules on extracted wires and routes the changes
-incrementally. The tile is unchanged. In the working runs of release 1.2
-(d12, every check of the whole sign-off command but mutants, and m2, the
-front end with mutants) every check of the top passed, the mutants
-included: 26 of 30 caught against 85 %, and 17 of 20 control mutants.
-The pending row of the top's mutants is removed, so nothing is pending.
-
 ## Targets and results
 
-The figures below come from runs d12 and m2 of release 1.2 for the top, and
-from run t09 of release 1.1 for the tile, whose layout is unchanged; their
-records are listed in [runs/README.rst](runs/README.rst). The sign-off
+The figures below come from runs t10 and d13 of release 1.2 (`make signoff`
+and the record and release runs at commit 13be4cc; the top's layout equals
+that of run d12, the tile's that of release 1.1), whose records are listed
+in [runs/README.rst](runs/README.rst). The sign-off
 command times the top against the tile's Liberty views; `make flat-timing`
 times both levels as one design.
 
@@ -68,13 +73,11 @@ constraints for both modes at both levels, synthesis, floorplans at the 62%
 tile outline and a top sized from its contents, power grids, scan, the
 tile's clock tree and the top's designed clk trunk with its gated tap,
 routing, the top's ECO stage and GDS of both levels, the sign-off of both
-levels in the working runs (the tile's at release 1.1, the top's in runs d12
-and m2), flat timing across the hierarchy, the clock skew check, and the
-hand-off files of both levels (`make handoff`).
+levels (release runs of release 1.2), flat timing across the hierarchy, the
+clock skew check, and the hand-off files of both levels (`make handoff`).
 
-Open: nothing is pending in [signoff/pending](signoff/pending). Release
-1.2's own `make signoff` and release runs are recorded in
-[runs/README.rst](runs/README.rst).
+Open: nothing. [signoff/pending](signoff/pending) is empty, and the
+release runs of both levels gave SIGNOFF PASS with the lock present.
 
 Known weaknesses, none of which fails a check:
 
