@@ -621,7 +621,10 @@ the gate narrows a load whose value nothing reads.
      - compute reset
 
 These 22 gates hold 1,443 of the top's 1,767 flops: 206 of 228 in
-``fabric_clk`` and 1,237 of 1,539 in ``clk``. C9 loads in release 1.1 in
+``fabric_clk`` and 1,237 of 1,539 in ``clk``. Counted on the synthesized
+netlists (``make gate-share``, release 1.2), 81.7 % of the top's flops and
+5,977 of the tile's 7,270 (82.2 %, its netlist unchanged since release 1.1)
+are behind a gate, and 73,167 of the design's 89,007 (82.2 %). C9 loads in release 1.1 in
 every idle cycle as well, from the head of the queue. The setup registers
 are read only while setup reduces, multiplies or waits to load the walk, so
 the gate opens only when a command is popped. C17 to C19 are exact: with a
