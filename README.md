@@ -21,8 +21,7 @@ and in the release runs (`--release`); nothing is pending. In `make
 signoff` from a clean clone of 13be4cc (runs t10 and d13, 119 minutes) the
 tile had SIGNOFF PASS and the top failed the `record` check alone, because
 the release commit's `runs/signoff.csv` still held release 1.1's figures;
-the record run then wrote release 1.2's, which the commit after the release
-holds. Every own check passed and every fault case failed as it must.
+the record run then wrote release 1.2's, which commit 7d490a7 holds. Every own check passed and every fault case failed as it must.
 [runs/r1_2_release.rst](runs/r1_2_release.rst) holds the verdict tables,
 the figures against release 1.1, the changes and what was not run.
 
@@ -52,7 +51,7 @@ times both levels as one design.
 | tile die area | at most 10,400 um2 | 10,391.2 um2 (100.224 x 103.68 um) | sign-off goals |
 | top die area | at most 150,900 um2 | 141,309.8 um2 (644.544 x 219.24 um) | sign-off goals |
 | tile utilization | 62 % | 61.6 % routed | `make check-routed-tile` |
-| placed cells | about 430,000 | 455,203 in the routed layouts (12 x 36,674 + 15,115) | sign-off placement counts |
+| placed cells | about 430,000 | 455,203 in the routed layouts (12 x 36,674 + 15,115), fill and taps aside | `make vt-share`, `make region-use` |
 | SLVT share, tile and total | at most 32 % | 12.3 % and 11.9 % routed | `make vt-share` |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
 | static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.55 % top with the tiles' current | sign-off ir |
