@@ -13,7 +13,7 @@ jobs). It rebuilt both levels from the committed files to GDS (runs t08 and
 d09), ran the whole sign-off command at each level and then every own check
 with its fault case. It took 58 minutes and exited 0. The routed DEFs of
 both levels equal those of runs t07 and d08 line for line. The clone has no
-``../shared``, so the lock check had nothing to compare there.
+lock beside it, so the lock check had nothing to compare there.
 
 ``signoff run --release`` was then run at both levels on the same layouts
 in the working checkout of the same commit, where the lock is present.
