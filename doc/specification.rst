@@ -668,6 +668,91 @@ output, whose nets the flow finds from the gate cells. The gates of
 gated, so the spine's rule of one mean arrival with the tiles is kept as
 before and ``make clock-skew`` checks it.
 
+9.2 Balance Below the Clock Gates
+---------------------------------
+
+In release 1.2 the tree builder built a tree over the 22 gates of ``clk``
+from the gated tap's root and one below each gate, each on its own, so the
+registers behind different gates arrived 52 ps apart at SS and 24 ps at FF
+(from ``u_credits.u_gate_used`` at -22.7 ps to
+``u_sequencer.u_gate_stride_product`` at +29.5 ps against the control
+region's plain registers at SS), and those of ``fabric_clk`` 112 ps apart at
+SS: its 20 plain registers hung on the builder's tree next to the port and
+arrived 70 to 110 ps before those behind its three gates. Hold repair paid
+for the difference on every short path between groups, the scan paths first.
+From release 1.3 the tree is balanced as follows; hold repair keeps to what
+is left.
+
+- **A matched delay for each gate.** The gated tap's root drives each gate's
+  clock pin itself, without a tree of the builder's between (that level took
+  25 to 30 ps at FF and made room for no trim). In front of each gate stand 0
+  to 8 delay cells of the kind that the trunk's chains use (``BUFx2`` LVT,
+  placed beside the gate). The trim measures each gate's registers, late at SS
+  and early at FF on global-route wires, against the aim that every other
+  group of the trunk has (4 ps before the tiles' latest registers at SS, 16 ps
+  after their earliest at FF), and gives each gate the number of cells in
+  front of it that comes nearest the aim at both corners (the least of the
+  larger miss at SS and at FF, a cell taking about 21 ps at SS and 10.5 ps at
+  FF). The gated tap's chain takes the number that all gates share (their
+  least), each gate's own cells the rest, and the trim, run on a fresh global
+  route a pass, keeps the best of its passes. The gated tap is one repeater
+  shorter than the control region's, so that the trim has room either way.
+  Global-route wires misjudge the subtrees below the gates against
+  extraction, so the ECO stage trims each gate's own cells once more on the
+  extracted wires of the routed layout, against the control region's plain
+  registers, and routes the changed nets incrementally.
+- **Placement of the gates.** Unchanged: each gate at the middle of its
+  registers, its delay cells beside it, the root at the middle of the gates.
+- **Scan order.** The top's ``clk`` chain visits the flops behind one gate
+  after another (the groups in order along the control region from the scan
+  input's end, each group in the column snake of before), then the flops
+  behind no gate, so a shift path crosses from one gate's subtree to another's
+  19 times in the chain instead of at most every few flops; the ``fabric_clk``
+  chain likewise, 3 times.
+- **fabric_clk.** The port drives a root buffer at the middle of the clock's
+  registers. The root drives each of the three gates through its own delay
+  cells, and the 20 plain registers through a delay chain and a driver onto
+  their own leaf net, which the tree builder builds. The trim brings every
+  group to the latest group's mean arrival at SS and FF, at the tree and
+  again in the ECO stage. The plain registers become later (about 105 to
+  170 ps at SS), the gated ones change little; the integration notes give the
+  new insertion.
+- **Hold repair.** The placer's repair, besides reaching the hold margin
+  (14 ps), pads ends that meet the margin against crosstalk, which no limit of
+  this specification asks for; the flow's repairs keep no slack in hand beyond
+  the margin (option from the tool setup, see the project's tool notes). The
+  ECO stage keeps its 11 ps margin on extracted wires.
+
+Each gate's registers must arrive within 15 ps of the mean of the control
+region's plain registers at SS and at FF, and the port registers of
+``fabric_clk`` within a spread of 50 ps at SS, measured on the final layout
+with its extracted wires (``make gate-arrivals``, which also counts the hold
+buffers and fails above 2,450).
+
+Expected hold buffers. They are counted as the instances that timing repair
+names ``hold<N>`` in the top's final netlist, the count that gave release
+1.1's 1,954 and release 1.2's 4,714. By the endpoint that each serves, release
+1.1's were 1,046 at output ports (``site_out_data``), 132 into the tiles'
+``site_in_data`` and 776 at the data and scan inputs of the top's and the
+spine's registers; release 1.2's were 1,971 at output ports, 4 into the tiles
+and 2,739 at registers, 888 of them at the sequencer's scan inputs. With the
+gates balanced, the registers' share should fall back near release 1.1's
+(about 800), since the skew between groups is what grew it. The output ports'
+share is not skew: at sign-off those paths meet hold by 23 ps or more without
+any buffer (release 1.2), and at global routing by 29 ps or more; the
+buffers on them are the crosstalk padding, which the repair no longer adds.
+The expected total is then about 800 at registers and 100 to 150 into the
+tiles, 900 to 1,000 in all.
+
+Expected power. Release 1.2's power table (run d13, TT, the workload) puts
+0.084 mW on its 4,714 hold buffers (18 nW each), 1.68 uW on each delay cell
+of the trunk, and 0.056 mW on the builder's level between the gated root and
+the gates. The change removes that level and about 3,700 hold buffers
+(-0.056 and -0.067 mW), and adds about 15 delay cells in front of the gates
+of ``clk`` (+0.025 mW) and a root, a driver and a few delay cells on
+``fabric_clk`` (+0.01 mW at most). The top's own power should fall by about
+0.09 mW, from 2.525 to about 2.44 mW.
+
 10. Power
 =========
 
