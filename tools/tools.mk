@@ -24,7 +24,18 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version;
 # Stock flow on the placer
 # ------------------------------------------------------------------------------
 # Netlists come from our own synthesis (SYNTH_NETLIST_FILES, set per level)
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr \
+  NASSA_HOLD_ARGS=$(NASSA_HOLD_ARGS) NASSA_FIXED_ARGS=$(NASSA_FIXED_ARGS)
+
+# Options of the placer's repair_timing that the flow's scripts append:
+# -hold_missed_only keeps no hold slack in hand beyond the margin at ends
+# that meet it (without it the repair pads them against crosstalk, which no
+# limit of the specification asks for, and at the top that took some 1,500
+# buffers on the tile outputs' port paths); -skip_cell_moves keeps cells
+# where they stand, for the ECO on the routed database. Another placer that
+# lacks them leaves these empty.
+NASSA_HOLD_ARGS  ?= -hold_missed_only
+NASSA_FIXED_ARGS ?= -skip_cell_moves
 
 # ------------------------------------------------------------------------------
 # Libraries
