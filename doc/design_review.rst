@@ -13,7 +13,9 @@ Nassa-DSL Design Review
 The plan was reviewed twice before design work by readers who were given
 only the requirements and the plan, and the clock gates of the top
 (items G1 to G7, release 1.2) once more in the same way before their RTL
-was merged. Every finding is listed below with the fix that the
+was merged, and the plan to balance the top's tree below those gates
+(items B1 to B8, release 1.3, specification section 9.2) once more before
+the flow was changed. Every finding is listed below with the fix that the
 specification adopted and the test or run that covers it. A
 bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 ``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
@@ -243,6 +245,91 @@ gives its disposition.
        for the reason in section 9.1; the RTL change names this review in
        its commit, after the freeze of section 12.
      - sign-off electrical and slack at the top, both modes (run d12)
+   * - B1
+     - One count of delay cells per gate must meet two corners, while a
+       gate's subtree and a chain of delay cells scale differently from SS
+       to FF; the step, the score and what happens when no count fits are
+       not stated.
+     - major
+     - Section 9.2 gives the step (about 21 ps at SS, 10.5 ps at FF) and the
+       score (the least of the larger miss at SS and at FF). The trim prints
+       each gate's count and misses at every pass. A gate that no count
+       brings within the limit is not mended by the trim: the check on the
+       final layout fails.
+     - ``make gate-arrivals`` on the final layout: every gate within 15 ps
+       of the control region's plain registers at SS and FF (run d14); the
+       trim's table in the tree stage's log
+   * - B2
+     - The trim uses global-route wires while the limit is judged on
+       extracted ones, with nothing in between; repeated builds may differ.
+     - major
+     - The ECO stage trims each gate's delay cells again on the extracted
+       wires of the routed layout and routes the changed nets. Runs repeat
+       at a fixed thread count.
+     - ``make gate-arrivals`` after the ECO (run d14); the release build
+       from a clean clone gives the same top layout (run d15)
+   * - B3
+     - The target is stated three ways (the tiles' mean, the aim, the
+       control region's plain registers) and reads either per register or
+       per group; ``fabric_clk`` has no limit at FF.
+     - moderate
+     - The target is each gate's group mean against the control region's
+       plain registers' mean, at SS and FF; the trunk keeps its aim against
+       the tiles. The spread of ``fabric_clk``'s port registers is judged at
+       SS (the limit of the job) and reported at FF.
+     - ``make gate-arrivals`` (both corners reported); ``make clock-skew``
+       and ``make flat-timing`` across the hierarchy at SS and FF (run d14)
+   * - B4
+     - Turning the crosstalk padding off is a global switch: it may reach
+       the tile, it lowers the macro's minimum output delay that the
+       integrator sees, and the 23 ps figure is not shown.
+     - major
+     - Only the top's scripts read the option; the tile's database, views
+       and stamps are compared with release 1.2's by their hashes. Output
+       hold is judged at FF on extracted wires by sign-off, and the fast
+       view's arcs are written anew. Sign-off has no crosstalk analysis,
+       which the record states as a weakness.
+     - tile hashes against release 1.2 and sign-off slack at the top, both
+       modes (runs d14, d15); the hold-slack table of the ports in the run
+       record
+   * - B5
+     - Shift paths still cross gate boundaries, now with longer unshared
+       clock branches; ``scan_en`` to each gate's test enable needs timing.
+     - moderate
+     - Crossings fall to 19 on ``clk`` and 3 on ``fabric_clk``. Shift-mode
+       hold is judged at FF by sign-off; every gate's test-enable and
+       enable pins are timed as clock-gating checks in both modes.
+     - sign-off slack in mode ``shift``; ``make scan-shift-top`` on the
+       final netlist (run d14)
+   * - B6
+     - One root drives 22 gates across the control region: slew at the far
+       gates, and less time for the enables ahead of the gates' clock pins.
+     - moderate
+     - Kept: the root is a ``BUFx12f`` at the middle of the gates, and each
+       gate's own cells re-drive its pin. Clock slew and the gating checks
+       are sign-off's.
+     - sign-off clocks (slew at TT under 60 ps at every clock pin) and
+       slack (gating setup and hold at SS and FF) (run d14)
+   * - B7
+     - The rebuilt ``fabric_clk`` changes the integrator's insertion, AHB
+       input hold and the clock pin's load; 22 plain flops against 20.
+     - moderate
+     - The integration notes give the new insertion at SS and FF from the
+       final views. The final netlist's clock trace finds 226 flops on
+       ``fabric_clk`` (206 gated, 20 plain) and 1,541 on ``clk``; section
+       9.1's count of 228 and 1,539 comes from the synthesized netlist's
+       split, and the two-flop difference is not traced further.
+     - sign-off slack (AHB input hold at FF) and ``make gate-arrivals``
+       (every ``fabric_clk`` register) (run d14)
+   * - B8
+     - The hold-buffer and power estimates are not derived, and one total
+       limit can hide growth in one kind behind a fall in another.
+     - minor
+     - The run record gives the hold buffers by the kind of endpoint
+       before and after, and the top's own power by kind on the same
+       workload.
+     - run record of d14 (hold buffers by kind); ``make power-split``
+       (runs d13, d15)
 
 2. Open Cover
 =============
