@@ -247,6 +247,26 @@ clock-skew: $(TOP_SDC)
 clock-skew-fault: $(TOP_SDC)
 	$(call flat_fault,clock_skew_1ps,skew,--sdc $(TOP_SDC) --judge skew --skew-limit 1)
 
+# Clock arrival at the registers behind each gate of the final top against
+# the control region's plain registers (15 ps at SS and FF), the spread of
+# fabric_clk's port registers (50 ps at SS) and the top's hold buffers (2,450),
+# from the extracted wires with the tiles by their views (specification,
+# section 9.2). A 1 ps gate limit must fail.
+gate_arrivals = $(PYTHON) flow/gate_arrivals.py --exe $(PNR_EXE) --threads $(THREADS) \
+  --netlist $(TOP_FINAL)/nassa_dsl.v --spef $(TOP_SPEF) --sdc $(TOP_SDC) \
+  --tile-lib $(TILE_FINAL)/nassa_tile_{corner}.lib
+
+.PHONY: gate-arrivals gate-arrivals-fault
+gate-arrivals: $(TOP_SDC)
+	$(gate_arrivals) --report $(TOP_FLAT_DIR)/gate_arrivals.txt
+
+gate-arrivals-fault: $(TOP_SDC)
+	@if $(gate_arrivals) --gate-limit 1 --report $(TOP_FLAT_DIR)/gate_arrivals_1ps.txt > /dev/null 2>&1; then \
+	  echo "gate-arrivals-fault: a 1 ps limit passed"; exit 1; fi
+	@grep -q "^verdict FAIL.*gate offset" $(TOP_FLAT_DIR)/gate_arrivals_1ps.txt || \
+	  { echo "gate-arrivals-fault: the check did not fail on the gate offset"; exit 1; }
+	@echo "gate-arrivals-fault: a 1 ps gate limit fails, as it must"
+
 # ------------------------------------------------------------------------------
 # SLVT share
 # ------------------------------------------------------------------------------

@@ -10,12 +10,13 @@ TOP_FINAL      := $(TOP_OUT)/final
 top_orfs = $(call orfs,nassa_dsl,$(TOP_NETLIST),$(TOP_SDC),NASSA_TILE=$(abspath $(TOP_TILE_VIEWS)) $(1))
 
 TOP_CTS_IN   := $(FLOW_DIR)/top_cts_setup.tcl $(FLOW_DIR)/top_clock_trunk.tcl \
-  $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_cts_repair.tcl $(FLOW_DIR)/nassa_dsl/config.mk
+  $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_cts_repair.tcl $(FLOW_DIR)/nassa_dsl/config.mk \
+  $(FLOW_DIR)/repair_args.tcl tools/tools.mk
 TOP_GRT_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_route_check.tcl \
-  $(FLOW_DIR)/nassa_dsl/config.mk
+  $(FLOW_DIR)/nassa_dsl/config.mk $(FLOW_DIR)/repair_args.tcl tools/tools.mk
 TOP_ROUTE_IN := $(FLOW_DIR)/nassa_dsl/config.mk
-TOP_ECO_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_route_setup.tcl \
-  $(FLOW_DIR)/nassa_dsl/config.mk
+TOP_ECO_IN   := $(TOP_SHIFT_SDC) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_route_setup.tcl $(FLOW_DIR)/top_clock_trunk.tcl \
+  $(FLOW_DIR)/nassa_dsl/config.mk $(FLOW_DIR)/repair_args.tcl tools/tools.mk
 TOP_FINAL_IN := $(FLOW_DIR)/top_final_setup.tcl $(FLOW_DIR)/top_final_report.tcl \
   $(FLOW_DIR)/top_clock_report.tcl $(FLOW_DIR)/nassa_dsl/config.mk
 TOP_VIEWS_IN := $(addprefix $(TOP_TILE_VIEWS)/,nassa_tile.lef nassa_tile.gds nassa_tile_slow.lib nassa_tile_fast.lib)

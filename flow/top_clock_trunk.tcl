@@ -24,6 +24,21 @@ set ::clock_delay_most     16
 set ::clock_aim_late       -4.0
 set ::clock_aim_early      16.0
 
+# Global-route wires put the control region's and the gates' registers, whose
+# clock runs back along the spine and through the builder's subtrees, 15 to
+# 20 ps later against the tiles than extraction does (run b4). Their aim
+# allows for half of that: with all of it, setup into the tiles failed by the
+# tiles' views (run b7), with none, by flat timing (run b5).
+set ::clock_aim_extra      [dict create control {9.0 7.0} gated {9.0 7.0}]
+
+proc clock_aim { group edge } {
+  set aim [expr { $edge == "late" ? $::clock_aim_late : $::clock_aim_early }]
+  if { [dict exists $::clock_aim_extra $group] } {
+    set aim [expr { $aim + [lindex [dict get $::clock_aim_extra $group] [expr { $edge == "late" ? 0 : 1 }]] }]
+  }
+  return $aim
+}
+
 # ------------------------------------------------------------------------------
 # Netlist edits
 # ------------------------------------------------------------------------------
@@ -67,6 +82,18 @@ proc clock_buffer_create { name cell x y input output } {
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
   return $inst
+}
+
+# Middle in microns of the instances of some instance pins
+proc clock_middle { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [clock_centre [$iterm getInst]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
 }
 
 # Centre in microns of an instance or an instance pin.
@@ -158,12 +185,12 @@ proc clock_groups { } {
   return $groups
 }
 
-proc clock_gate_cells { } {
+proc clock_gate_cells { { clock clk } } {
   set cells {}
   foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
     set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
     foreach root [get_fanin -to $pin -flat -startpoints_only] {
-      if { [get_full_name $root] == "clk" } {
+      if { [get_full_name $root] == $clock } {
         lappend cells $cell
         break
       }
@@ -172,10 +199,13 @@ proc clock_gate_cells { } {
   return $cells
 }
 
-# Register clock pins behind the gates of clk
-proc clock_gated_sinks { } {
+# Register clock pins behind the gates of clk, or behind one gate
+proc clock_gated_sinks { { cells "" } } {
+  if { $cells == "" } {
+    set cells [clock_gate_cells]
+  }
   set sinks {}
-  foreach cell [clock_gate_cells] {
+  foreach cell $cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     foreach pin [get_fanout -from $output -flat] {
       if { [get_property $pin direction] == "input" && [get_property $pin is_clock] \
@@ -330,7 +360,10 @@ proc clock_trunk_build { } {
     lappend path [expr { $centre_x - $k * $step }]
   }
   dict set paths control $path
-  dict set paths gated $path
+  # The gates and their subtrees add 50 to 110 ps at SS, so the gated tap is
+  # one repeater shorter, which leaves its chain and the gates' own delay
+  # cells room to trim either way.
+  dict set paths gated [lrange $path 0 end-1]
 
   # feed from the port, up to the spine and along it to the centre
   foreach iterm [$clock_net getITerms] {
@@ -376,15 +409,7 @@ proc clock_trunk_build { } {
     }
 
     set sinks [dict get $spine_sinks $group]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-      lassign [clock_centre [$iterm getInst]] x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    set root_x [expr { $sum_x / [llength $sinks] }]
-    set root_y [expr { $sum_y / [llength $sinks] }]
+    lassign [clock_middle $sinks] root_x root_y
     set tap_end [lindex [dict get $paths $group] end]
     set drive_net [clock_net_create clk_drive_$group]
     clock_buffer_create clkbuf_drive_$group $::clock_repeater_cell $tap_end $spine_y $net $drive_net
@@ -402,7 +427,7 @@ proc clock_trunk_build { } {
   set index [lsearch -exact $::env(CTS_ARGS) -clk_nets]
   set listed [expr { $index < 0 ? {} : [lindex $::env(CTS_ARGS) [expr { $index + 1 }]] }]
   foreach group $groups {
-    if { [lsearch -exact $listed [clock_leaf_net $group]] < 0 } {
+    if { $group != "gated" && [lsearch -exact $listed [clock_leaf_net $group]] < 0 } {
       error "clock trunk: CTS_ARGS -clk_nets lacks [clock_leaf_net $group]"
     }
   }
@@ -492,14 +517,19 @@ proc clock_trim_parasitics { } {
 proc clock_trunk_trim { } {
   set groups [clock_groups]
   set seen [dict create]
+  set ::clock_gates_seen [dict create]
   source $::env(NASSA_FLOW_DIR)/top_route_setup.tcl
   clock_trim_parasitics
   for { set pass 1 } { $pass <= 4 } { incr pass } {
     set changed 0
     foreach group $groups {
+      if { $group == "gated" } {
+        set changed [expr { [clock_gates_trim $pass] || $changed }]
+        continue
+      }
       lassign [clock_group_offset $group] late early
-      set late [expr { $late - $::clock_aim_late }]
-      set early [expr { $early - $::clock_aim_early }]
+      set late [expr { $late - [clock_aim $group late] }]
+      set early [expr { $early - [clock_aim $group early] }]
       set chain [clock_delay_chain $group]
       set count [llength $chain]
       lassign [clock_delay_step $group $chain] step_late step_early
@@ -528,6 +558,10 @@ proc clock_trunk_trim { } {
 
   set changed 0
   foreach group $groups {
+    if { $group == "gated" } {
+      set changed [expr { [clock_gates_best] || $changed }]
+      continue
+    }
     set best [lindex [lsort -real -stride 2 -index 1 [dict get $seen $group]] 0]
     if { $best != [llength [clock_delay_chain $group]] } {
       puts "clock trunk: $group back to $best cells"
@@ -537,6 +571,10 @@ proc clock_trunk_trim { } {
   }
   if { $changed } {
     detailed_placement
+  }
+  if { [llength [clock_gate_cells fabric_clk]] } {
+    clock_trim_parasitics
+    clock_fabric_trim
   }
   estimate_parasitics -placement
 }
@@ -583,18 +621,8 @@ proc clock_gates_prepare { } {
     lappend nets [$net getName]
   }
 
-  set gated 0
-  set clock_net [$block findNet clk]
-  if { $clock_net != "NULL" } {
-    foreach iterm [$clock_net getITerms] {
-      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-        set gated 1
-      }
-    }
-  }
-  if { $gated } {
-    lappend nets [clock_leaf_net gated]
-  }
+  # The gates of clk hang on the root of their tap without a tree of the
+  # builder's between: each gate gets its own matched delay there instead.
 
   set arguments $::env(CTS_ARGS)
   set index [lsearch -exact $arguments -clk_nets]
@@ -605,4 +633,312 @@ proc clock_gates_prepare { } {
   lset arguments [expr { $index + 1 }] [concat $listed $nets]
   set ::env(CTS_ARGS) $arguments
   puts "clock gates: gates placed amid their registers, nets listed for the tree builder: $nets"
+}
+
+# ------------------------------------------------------------------------------
+# Matched delay of each clock gate
+# ------------------------------------------------------------------------------
+
+# Each gate's subtree takes its own time, by its registers' number and spread,
+# so a chain of delay cells in front of each gate's clock pin brings its
+# registers to the arrival that the trim aims at. Pads are named by the
+# gate's place in the sorted list of gates of its clock.
+set ::clock_pad_most 8
+
+proc clock_gate_index { inst } {
+  set names {}
+  foreach cell [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$cell getMaster] getName]] } {
+      lappend names [$cell getName]
+    }
+  }
+  return [lsearch -exact [lsort $names] [$inst getName]]
+}
+
+# Pad cells of a gate, from the gate back to the net that feeds them
+proc clock_pad_chain { inst } {
+  set chain {}
+  set pin [$inst findITerm CLK]
+  while { 1 } {
+    set driver [[$pin getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    if { ![string match clkbuf_pad_* [$cell getName]] } {
+      break
+    }
+    set chain [linsert $chain 0 $cell]
+    set pin [$cell findITerm A]
+  }
+  return $chain
+}
+
+proc clock_pad_build { inst count } {
+  set index [clock_gate_index $inst]
+  set chain [clock_pad_chain $inst]
+  set input [[[expr { [llength $chain] ? [lindex $chain 0] : $inst }] findITerm [expr { [llength $chain] ? "A" : "CLK" }]] getNet]
+  [$inst findITerm CLK] disconnect
+  foreach cell $chain {
+    $cell setDoNotTouch 0
+  }
+  foreach cell $chain {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  lassign [clock_centre $inst] x y
+  set net $input
+  for { set i 0 } { $i < $count } { incr i } {
+    set output [clock_net_create clk_pad_${index}_$i ""]
+    clock_buffer_create clkbuf_pad_${index}_$i $::clock_delay_cell $x $y $net $output
+    set net $output
+  }
+  [$inst findITerm CLK] connect $net
+}
+
+# Cells in front of a gate that the trim can change: its pads, and for the
+# gates of clk the chain of their tap, which they share.
+proc clock_gate_depth { inst { shared 0 } } {
+  expr { [llength [clock_pad_chain $inst]] + $shared }
+}
+
+# Number of cells, from 0 to most, that brings offsets {late early} (from
+# their aim, with count cells now) nearest zero at both corners, and its miss.
+proc clock_cells_for { late early count step_late step_early most } {
+  set best $count
+  set best_miss [expr { max(abs($late), abs($early)) }]
+  for { set n 0 } { $n <= $most } { incr n } {
+    set miss [expr { max(abs($late + ($n - $count) * $step_late), abs($early + ($n - $count) * $step_early)) }]
+    if { $miss < $best_miss - 1.0 } {
+      set best $n
+      set best_miss $miss
+    }
+  }
+  return [list $best $best_miss]
+}
+
+# Registers of each gate of clk against the aim; the chain of the gated tap
+# takes what all gates share and the pads the rest.
+proc clock_gates_trim { pass } {
+  set block [ord::get_db_block]
+  set gates [clock_gate_cells]
+  lassign [clock_group_pins gated] tiles -
+  set tile_late [clock_tile_arrival $tiles max]
+  set tile_early [clock_tile_arrival $tiles min]
+  set chain [clock_delay_chain gated]
+  set shared [llength $chain]
+  lassign [clock_delay_step gated $chain] step_late step_early
+  set wanted [dict create]
+  set worst 0.0
+  foreach cell $gates {
+    set inst [sta::sta_to_db_inst $cell]
+    set sinks [clock_gated_sinks [list $cell]]
+    set late [expr { [clock_mean_arrival $sinks max] - $tile_late - [clock_aim gated late] }]
+    set early [expr { [clock_mean_arrival $sinks min] - $tile_early - [clock_aim gated early] }]
+    set depth [clock_gate_depth $inst $shared]
+    lassign [clock_cells_for $late $early $depth $step_late $step_early \
+      [expr { $::clock_delay_most + $::clock_pad_most }]] best miss
+    set worst [expr { max($worst, max(abs($late), abs($early))) }]
+    puts [format "clock gates: pass %d, %-48s %2d cells, %+6.1f ps late %+6.1f ps early from the aim, next %d" \
+      $pass [get_full_name $cell] $depth $late $early $best]
+    dict set wanted [$inst getName] $best
+  }
+  dict set ::clock_gates_seen [clock_gates_state] $worst
+  set common [tcl::mathfunc::min {*}[dict values $wanted]]
+  set common [expr { min($common, $::clock_delay_most) }]
+  set changed 0
+  if { $common != $shared } {
+    clock_chain_build gated $common
+    set changed 1
+  }
+  dict for {name best} $wanted {
+    set inst [$block findInst $name]
+    set pads [expr { min($best - $common, $::clock_pad_most) }]
+    if { $pads != [llength [clock_pad_chain $inst]] } {
+      clock_pad_build $inst $pads
+      set changed 1
+    }
+  }
+  return $changed
+}
+
+# The chain and pads now, as a list that can be built again
+proc clock_gates_state { } {
+  set state [list [llength [clock_delay_chain gated]]]
+  foreach cell [clock_gate_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend state [$inst getName] [llength [clock_pad_chain $inst]]
+  }
+  return $state
+}
+
+# Back to the state whose worst gate was nearest its aim
+proc clock_gates_best { } {
+  set best [lindex [lsort -real -stride 2 -index 1 [dict get $::clock_gates_seen]] 0]
+  if { $best == [clock_gates_state] } {
+    return 0
+  }
+  puts "clock gates: back to $best"
+  set block [ord::get_db_block]
+  clock_chain_build gated [lindex $best 0]
+  foreach {name count} [lrange $best 1 end] {
+    set inst [$block findInst $name]
+    if { $count != [llength [clock_pad_chain $inst]] } {
+      clock_pad_build $inst $count
+    }
+  }
+  return 1
+}
+
+# ------------------------------------------------------------------------------
+# fabric_clk
+# ------------------------------------------------------------------------------
+
+# fabric_clk drives a root buffer amid its registers. The root drives each
+# gate through its pads, and the plain registers through a delay chain and a
+# driver onto their own leaf net, which the tree builder builds, so that the
+# plain registers meet the gated ones.
+proc clock_fabric_build { } {
+  set block [ord::get_db_block]
+  set port_net [$block findNet fabric_clk]
+  if { $port_net == "NULL" } {
+    error "fabric clock: no net fabric_clk"
+  }
+  set gates {}
+  set plain {}
+  foreach iterm [$port_net getITerms] {
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lappend gates $iterm
+    } else {
+      lappend plain $iterm
+    }
+  }
+  if { [llength $gates] == 0 || [llength $plain] == 0 } {
+    error "fabric clock: [llength $gates] gates and [llength $plain] plain registers"
+  }
+  foreach iterm [concat $gates $plain] {
+    $iterm disconnect
+  }
+  set root_net [clock_net_create clk_fabric_root ""]
+  clock_buffer_create clkbuf_fabric_root $::clock_repeater_cell {*}[clock_middle [concat $gates $plain]] \
+    $port_net $root_net
+  foreach iterm $gates {
+    $iterm connect $root_net
+  }
+  set leaf_net [clock_net_create clk_fabric_plain ""]
+  clock_buffer_create clkbuf_drive_fabric $::clock_repeater_cell {*}[clock_middle $plain] \
+    $root_net $leaf_net
+  foreach iterm $plain {
+    $iterm connect $leaf_net
+  }
+  clock_chain_build fabric 0
+  detailed_placement
+
+  set index [lsearch -exact $::env(CTS_ARGS) -clk_nets]
+  set listed [expr { $index < 0 ? {} : [lindex $::env(CTS_ARGS) [expr { $index + 1 }]] }]
+  if { [lsearch -exact $listed clk_fabric_plain] < 0 || [lsearch -exact $listed fabric_clk] >= 0 } {
+    error "fabric clock: CTS_ARGS -clk_nets must list clk_fabric_plain and not fabric_clk"
+  }
+  puts "fabric clock: root, [llength $gates] gates and [llength $plain] plain registers"
+}
+
+# Plain fabric registers: those on fabric_clk behind no gate
+proc clock_fabric_plain_sinks { } {
+  set gated [dict create]
+  foreach pin [clock_gated_sinks [clock_gate_cells fabric_clk]] {
+    dict set gated [get_full_name $pin] 1
+  }
+  set sinks {}
+  foreach pin [all_registers -clock fabric_clk -clock_pins] {
+    if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    if { ![dict exists $gated [get_full_name $pin]] } {
+      lappend sinks $pin
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    error "fabric clock: no plain registers"
+  }
+  return $sinks
+}
+
+# Each group of fabric_clk, the gates and the plain registers, is brought to
+# the latest group's arrival at each corner: the gates by their pads, the
+# plain registers by their chain.
+proc clock_fabric_trim { { passes 4 } } {
+  set block [ord::get_db_block]
+  set step_late 21.0
+  set step_early 10.5
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set groups [dict create]
+    foreach cell [clock_gate_cells fabric_clk] {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set groups [$inst getName] [list [clock_gated_sinks [list $cell]] [llength [clock_pad_chain $inst]]]
+    }
+    dict set groups plain [list [clock_fabric_plain_sinks] [llength [clock_delay_chain fabric]]]
+    set top_late -1e9
+    set top_early -1e9
+    dict for {name entry} $groups {
+      lassign $entry sinks count
+      set late [expr { [clock_mean_arrival $sinks max] - $count * $step_late }]
+      set early [expr { [clock_mean_arrival $sinks min] - $count * $step_early }]
+      dict set groups $name [list $late $early $count]
+      set top_late [expr { max($top_late, $late) }]
+      set top_early [expr { max($top_early, $early) }]
+    }
+    set changed 0
+    dict for {name entry} $groups {
+      lassign $entry late early count
+      set late [expr { $late + $count * $step_late - $top_late }]
+      set early [expr { $early + $count * $step_early - $top_early }]
+      set most [expr { $name == "plain" ? $::clock_delay_most : $::clock_pad_most }]
+      lassign [clock_cells_for $late $early $count $step_late $step_early $most] best miss
+      puts [format "fabric clock: pass %d, %-36s %2d cells, %+6.1f ps late %+6.1f ps early from the latest, next %d" \
+        $pass $name $count $late $early $best]
+      if { $best != $count } {
+        if { $name == "plain" } {
+          clock_chain_build fabric $best
+        } else {
+          clock_pad_build [$block findInst $name] $best
+        }
+        set changed 1
+      }
+    }
+    if { !$changed || $pass == $passes } {
+      break
+    }
+    clock_trim_parasitics
+  }
+}
+
+# On the routed layout with its extracted wires, each gate of clk gains or
+# loses delay cells to bring its registers nearest the control region's plain
+# registers at both corners, and fabric_clk's groups are trimmed once more.
+# Global-route wires put the gated subtrees up to 10 ps early at SS against
+# extraction, and those of fabric_clk up to 45 ps early.
+proc clock_pads_eco { } {
+  set block [ord::get_db_block]
+
+  lassign [clock_group_pins control] - control
+  set control_late [clock_mean_arrival $control max]
+  set control_early [clock_mean_arrival $control min]
+  set changed 0
+  foreach cell [clock_gate_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set sinks [clock_gated_sinks [list $cell]]
+    set late [expr { [clock_mean_arrival $sinks max] - $control_late }]
+    set early [expr { [clock_mean_arrival $sinks min] - $control_early }]
+    set count [llength [clock_pad_chain $inst]]
+    lassign [clock_cells_for $late $early $count 21.0 10.5 $::clock_pad_most] best miss
+    puts [format "clock gates: extracted, %-48s %2d cells, %+6.1f ps late %+6.1f ps early from the control region, next %d" \
+      [get_full_name $cell] $count $late $early $best]
+    if { $best != $count } {
+      clock_pad_build $inst $best
+      incr changed
+    }
+  }
+  clock_fabric_trim 1
+  return $changed
 }

@@ -13,8 +13,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# repair
-repair_timing_helper
+# repair, with no hold slack kept in hand beyond the margin
+source $::env(NASSA_FLOW_DIR)/repair_args.tcl
+repair_timing_helper {*}[nassa_repair_args hold]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,3 +9,4 @@ set_wire_rc -clock -layer M5
 source $::env(NASSA_FLOW_DIR)/top_clock_trunk.tcl
 clock_gates_prepare
 clock_trunk_build
+clock_fabric_build

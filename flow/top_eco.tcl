@@ -8,12 +8,14 @@ set eco_spef   $eco_dir/nassa_dsl.spef
 set_thread_count $::env(NUM_CORES)
 
 # Hold at FF must end 10 ps clear at sign-off, which read the port paths into
-# the tiles up to 0.4 ps worse than this session does.
-set margin       11
+# the tiles up to 0.4 ps and a path inside the sequencer 1.7 ps worse than
+# this session does (run d14).
+set margin       13
 
-# Setup of the repaired port paths into the tiles read 5 to 6 ps worse at
-# sign-off than here, so every repair keeps this much in hand.
-set setup_margin 8
+# Setup of the repaired port paths into the tiles read 4.5 to 6 ps worse at
+# sign-off than here, so every repair keeps this much in hand; a buffer that
+# gives hold 1 ps at FF takes about 2 ps of setup at SS.
+set setup_margin 11
 
 # ------------------------------------------------------------------------------
 # Design
@@ -26,6 +28,7 @@ read_db $::env(NASSA_ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(NASSA_FLOW_DIR)/top_route_setup.tcl
+source $::env(NASSA_FLOW_DIR)/repair_args.tcl
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -183,6 +186,11 @@ dict for {name place} $places_filled {
 }
 global_route -start_incremental
 
+# Delay cells in front of the clock gates, trimmed on the extracted wires
+load_mode func
+source $::env(NASSA_FLOW_DIR)/top_clock_trunk.tcl
+clock_pads_eco
+
 # Case analysis leaves the scan_en tree without slews in either mode, so the
 # design rules are repaired with scan_en free. The SPEF is not read again
 # once the netlist has changed.
@@ -194,16 +202,16 @@ repair_design -verbose
 # Shift mode then takes the scan paths that remain, and setup is checked once
 # more in the functional mode. Ends that meet the margin get nothing in hand.
 load_mode func 0
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -hold_missed_only \
-  -skip_cell_moves -verbose
+repair_timing -setup -setup_margin $setup_margin {*}[nassa_repair_args fixed] -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
+  {*}[nassa_repair_args hold fixed] -verbose
 
 load_mode shift 0
-repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -hold_missed_only \
-  -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
+  {*}[nassa_repair_args hold fixed] -verbose
 
 load_mode func 0
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
+repair_timing -setup -setup_margin $setup_margin {*}[nassa_repair_args fixed] -verbose
 
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells

@@ -85,6 +85,21 @@ proc nassa_first_stage { inst clock } {
   return 0
 }
 
+# Clock gate that clocks a flop, before the tree is built: the driver of its
+# clock net if that is a gate, else none
+proc nassa_gate_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc nassa_place { inst x y } {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -114,6 +129,7 @@ set buffer_master [$db findMaster "BUFx4_ASAP7_75t_$vt"]
 # and the gated wire back to its scan output is constant in functional mode.
 set column_width [expr { 10 * [$block getDbUnitsPerMicron] }]
 set lengths {}
+set gate_groups {}
 set chain_index $first_chain
 foreach clock $clocks {
   set k $chain_index
@@ -127,22 +143,50 @@ foreach clock $clocks {
     utl::error FLW 922 "no scan flops on clock $clock"
   }
 
-  array unset columns
+  # The flops behind one clock gate follow each other, so that a shift path
+  # crosses from one gate's subtree to another's as seldom as it can: the
+  # gates' groups first, from the scan input's end of the control region,
+  # then the flops behind no gate.
+  set groups [dict create]
   set sum_y 0
   foreach inst $members($clock) {
-    lassign [$inst getLocation] x y
-    lappend columns([expr { $x / $column_width }]) [list $inst $y]
-    incr sum_y $y
+    dict lappend groups [nassa_gate_of $inst] $inst
+    incr sum_y [lindex [$inst getLocation] 1]
   }
   set upward [expr { [[$in_term getBBox] yMin] < $sum_y / [llength $members($clock)] }]
-  set chain {}
-  foreach column [lsort -integer [array names columns]] {
-    set order [expr { $upward ? "-increasing" : "-decreasing" }]
-    foreach item [lsort -integer $order -index 1 $columns($column)] {
-      lappend chain [lindex $item 0]
+  set order {}
+  dict for {gate insts} $groups {
+    if { $gate == "" } {
+      continue
     }
-    set upward [expr { !$upward }]
+    set sum_y 0
+    foreach inst $insts {
+      incr sum_y [lindex [$inst getLocation] 1]
+    }
+    lappend order [list $gate [expr { $sum_y / [llength $insts] }]]
   }
+  set order [lmap item [lsort -integer [expr { $upward ? "-increasing" : "-decreasing" }] -index 1 $order] {
+    lindex $item 0
+  }]
+  if { [dict exists $groups ""] } {
+    lappend order ""
+  }
+  set chain {}
+  foreach gate $order {
+    array unset columns
+    foreach inst [dict get $groups $gate] {
+      lassign [$inst getLocation] x y
+      lappend columns([expr { $x / $column_width }]) [list $inst $y]
+    }
+    foreach column [lsort -integer [array names columns]] {
+      set direction [expr { $upward ? "-increasing" : "-decreasing" }]
+      foreach item [lsort -integer $direction -index 1 $columns($column)] {
+        lappend chain [lindex $item 0]
+      }
+      set upward [expr { !$upward }]
+    }
+  }
+  lappend gate_groups "$clock [llength $order]"
 
   # move a first stage away from the end of the chain
   set tail [expr { [llength $chain] - 1 }]
@@ -265,4 +309,4 @@ foreach bterm [$block getBTerms] {
   $port_buffer setDoNotTouch 1
   incr buffered_outputs
 }
-puts "scan stitch: [join $lengths {, }] flops, $buffered scan input buffers, $buffered_outputs scan output buffers"
+puts "scan stitch: [join $lengths {, }] flops, in [join $gate_groups {, }] groups by clock gate, $buffered scan input buffers, $buffered_outputs scan output buffers"

@@ -72,18 +72,20 @@ export POST_CTS_TCL           = $(NASSA_FLOW)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The clk trunk is placed by script ahead of the tree builder, which builds
 # only the subtrees below the nets listed here. Without the list it buffers
-# the trunk again. fabric_clk is left to the builder whole.
+# the trunk again. fabric_clk drives a root buffer; its plain registers hang
+# on their own leaf net behind a delay chain (flow/top_clock_trunk.tcl).
 # Without a skew bound the tree builder spends skew on timing, and hold repair
 # pays for it in buffers. Where blocks cover most of the core the default
 # rule also widens the nets into them, which crowds the tile clock pins.
 export CTS_ARGS               = -clk_nets {clk_spine_0 clk_spine_1 clk_spine_2 \
-  clk_spine_3 clk_spine_4 clk_spine_5 clk_control fabric_clk} \
+  clk_spine_3 clk_spine_4 clk_spine_5 clk_control clk_fabric_plain} \
   -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -apply_ndr half
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(NASSA_FLOW)/top_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(NASSA_FLOW)/top_route_check.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
