@@ -88,17 +88,18 @@ Clock              Period       Use
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 The macro's own clock trees give the insertion delays below, as the mean
-arrival at the registers that time the ports (layouts of runs t08 and d12,
-hand-off run handoff-20261224T235139Z). The chip's tree should be balanced
-to these figures at the macro's clock pins. Release 1.2's clock gates
-lengthened the fabric clock's tree from 117 to 182 ps at SS, since most of
-its registers now sit behind a gate.
+arrival at the registers that time the ports (sign-off's figures of release
+1.3's layout, run d14). The chip's tree should be balanced to these figures
+at the macro's clock pins. Release 1.2's clock gates lengthened the fabric
+clock's tree from 117 to 187 ps at SS, since most of its registers sit
+behind a gate; release 1.3 drives that clock into a root buffer and brings
+its plain registers to the gated ones, 168 ps at SS.
 
 =================  ===========  ===========
 Clock              SS           FF
 =================  ===========  ===========
-``clk``            515 ps       331 ps
-``fabric_clk``     182 ps       101 ps
+``clk``            522 ps       334 ps
+``fabric_clk``     168 ps       95 ps
 =================  ===========  ===========
 
 ``rst_n`` may be asserted and released at any time. It must stay low for at

@@ -717,6 +717,13 @@ is left.
   again in the ECO stage. The plain registers become later (about 105 to
   170 ps at SS), the gated ones change little; the integration notes give the
   new insertion.
+- **Aim of the control region and the gates.** Global-route wires put the
+  control region's and the gates' registers 15 to 20 ps later against the
+  tiles than extraction does, since their clock runs back along the spine
+  and through the builder's subtrees. Their aim allows 9 ps of it at SS
+  and 7 ps at FF: with none, the top's registers ended early and the hold
+  that the tiles' views asked on the stream inputs cost setup in flat
+  timing; with all of it, setup by the views failed (runs b4 to b8).
 - **Hold repair.** The placer's repair, besides reaching the hold margin
   (14 ps), pads ends that meet the margin against crosstalk, which no limit of
   this specification asks for; the flow's repairs keep no slack in hand beyond
@@ -732,8 +739,8 @@ buffers and fails above 2,450).
 Expected hold buffers. They are counted as the instances that timing repair
 names ``hold<N>`` in the top's final netlist, the count that gave release
 1.1's 1,954 and release 1.2's 4,714. By the endpoint that each serves, release
-1.1's were 1,046 at output ports (``site_out_data``), 132 into the tiles'
-``site_in_data`` and 776 at the data and scan inputs of the top's and the
+1.1's were 1,046 at output ports (``site_out_data``), 133 into the tiles'
+``site_in_data`` and 775 at the data and scan inputs of the top's and the
 spine's registers; release 1.2's were 1,971 at output ports, 4 into the tiles
 and 2,739 at registers, 888 of them at the sequencer's scan inputs. With the
 gates balanced, the registers' share should fall back near release 1.1's
@@ -752,6 +759,13 @@ the gates. The change removes that level and about 3,700 hold buffers
 of ``clk`` (+0.025 mW) and a root, a driver and a few delay cells on
 ``fabric_clk`` (+0.01 mW at most). The top's own power should fall by about
 0.09 mW, from 2.525 to about 2.44 mW.
+
+Result (run d14, the Nassa-DSL run record of runs b1 to b8 and d14). Every
+gate's registers within 8.3 ps of the control region's plain registers at SS
+and 7.0 ps at FF; ``fabric_clk``'s port registers spread 16.9 ps at SS; 852
+hold buffers (678 at data inputs, 141 at scan inputs, 30 into the tiles, 3
+other, none at output ports); the top's own power 2.466 mW, with 44 delay
+cells in front of the gates rather than about 15.
 
 10. Power
 =========
@@ -786,7 +800,8 @@ that the top's own power should fall from 4.956 to about 2.5 mW, and the
 whole macro's by about 1.4%. The trunk and the spine registers are not
 gated and keep their 1.05 mW. Sign-off measured 2.525 mW for the top's own
 logic and 174.7 mW for the macro (runs d12 and d13; the record of runs e1,
-d12 and m2 gives the figures by kind).
+d12 and m2 gives the figures by kind), and 2.466 mW for the top's own logic
+once its tree was balanced (run d14, section 9.2).
 
 11. Budgets
 ===========

@@ -352,6 +352,30 @@ give the figure.
      - 644.5 x 219.2 um die
      - `r1_2_release.rst`_
 
+   * - b1 to b8
+     - top
+     - 04f44c2
+     - attempts at the balanced tree (flow variants, see the record)
+     - see record
+     - -
+     - see record
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `d14_balance.rst`_
+
+   * - d14
+     - top
+     - 04f44c2
+     - tree balanced below the gates; record run, all but bench, mutants and decks
+     - +8.7
+     - 0
+     - +10.9
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `d14_balance.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -369,3 +393,4 @@ give the figure.
 .. _r1_1_release.rst: r1_1_release.rst
 .. _d12_gates_eco.rst: d12_gates_eco.rst
 .. _r1_2_release.rst: r1_2_release.rst
+.. _d14_balance.rst: d14_balance.rst

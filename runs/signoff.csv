@@ -1,19 +1,19 @@
 name,figure,value
 nassa_dsl,bench_site_interval_cycles,108
 nassa_dsl,bench_sites_per_us,124.98
-nassa_dsl,cell_area_um2,1845.76
+nassa_dsl,cell_area_um2,1490.72
 nassa_dsl,core_area_um2,140962
 nassa_dsl,die_area_um2,141310
 nassa_dsl,excepted_endpoints,856
 nassa_dsl,exceptions,8
-nassa_dsl,hold_slack_ns,0.011161
+nassa_dsl,hold_slack_ns,0.010894
 nassa_dsl,max_delays_ns,0.889
 nassa_dsl,period_ns,0.889
-nassa_dsl,power_mw,174.669
-nassa_dsl,setup_slack_ns,0.006084
+nassa_dsl,power_mw,174.609
+nassa_dsl,setup_slack_ns,0.00866
 nassa_dsl,synth_cells,5619
 nassa_dsl,timed_endpoints,12118
-nassa_dsl,wire_length_um,96617.4
+nassa_dsl,wire_length_um,95994.4
 nassa_tile,bench_latency_cycles,127
 nassa_tile,bench_latency_spread_cycles,0
 nassa_tile,bench_site_interval_cycles,108

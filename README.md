@@ -9,22 +9,21 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 <img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d12)" width="640">
 
-**Release 1.2, commit 13be4cc. Signed off: SIGNOFF PASS at both levels.**
-Release 1.2 adds 22 clock gates to the top's own logic, holding 1,443 of
-its 1,767 flops (section 9.1 of the specification), on a trunk tap of their
-own, and a scripted ECO stage after detailed routing that repairs hold,
-setup and design rules on extracted wires and routes the changes
-incrementally. The tile is release 1.1's: its database, views and stamps
-equal those of release 1.1 by their hashes. With the lock present, the
-whole sign-off command gave SIGNOFF PASS at both levels in the record runs
-and in the release runs (`--release`); nothing is pending. In `make
-signoff` from a clean clone of 13be4cc (runs t10 and d13, 119 minutes) the
-tile had SIGNOFF PASS and the top failed the `record` check alone, because
-the release commit's `runs/signoff.csv` still held release 1.1's figures;
-the record run then wrote release 1.2's, which commit 7d490a7 holds. Every own check passed and every fault case failed as it must.
-[runs/r1_2_release.rst](runs/r1_2_release.rst) holds the verdict tables,
-the figures against release 1.1, the changes and what was not run.
+**Release 1.3: see [runs/r1_3_release.rst](runs/r1_3_release.rst) for its
+commit and verdicts.** Release 1.3 balances the top's clock tree below its
+22 clock gates (section 9.2 of the specification): a matched delay in front
+of each gate, trimmed at the tree and again on extracted wires in the ECO
+stage, `fabric_clk`'s plain registers behind a trimmed chain, scan chains
+ordered by gate, and hold repair without the placer's crosstalk padding.
+Every gate's registers now arrive within 8.3 ps of the control region's
+plain registers at SS and 7.0 ps at FF (release 1.2: up to 29.5 ps),
+`fabric_clk`'s port registers spread 16.9 ps at SS (111.7 ps), and the
+top's hold buffers fell from 4,714 to 852. RTL, testbenches, bench data and
+the tile are release 1.2's. [runs/d14_balance.rst](runs/d14_balance.rst)
+records the runs that decided the tree.
 
+Release 1.2 is commit 13be4cc (SIGNOFF PASS at both levels, its recorded
+figures in 7d490a7, [runs/r1_2_release.rst](runs/r1_2_release.rst)).
 Release 1.1 is commit c7e4972 (tile SIGNOFF PASS, top failing its release
 run on its mutants alone, [runs/r1_1_release.rst](runs/r1_1_release.rst)),
 and release 1.0 is commit d4f7051
@@ -32,18 +31,21 @@ and release 1.0 is commit d4f7051
 
 ## Targets and results
 
-The figures below come from runs t10 and d13 of release 1.2 (`make signoff`
-and the record and release runs at commit 13be4cc; the top's layout equals
-that of run d12, the tile's that of release 1.1), whose records are listed
-in [runs/README.rst](runs/README.rst). The sign-off
+The top's figures below come from run d14 (release 1.3's layout, the record
+run of the whole sign-off command but its bench, mutants and decks, and the
+project's own checks), the tile's from run t10 of release 1.2, whose layout
+release 1.3 keeps; the records are listed in [runs/README.rst](runs/README.rst). The sign-off
 command times the top against the tile's Liberty views; `make flat-timing`
 times both levels as one design.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| compute clock, setup at SS with 5% OCV | 889 ps | tile +20.2 ps, top +6.1 ps, flat +13.3 ps | sign-off, `make flat-timing` |
-| hold at SS and FF | met | tile +8.7 ps, top +11.2 ps in both modes, flat +5.7 ps | sign-off, `make flat-timing` |
-| tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 12.5 ps at SS, 6.6 ps at FF, worst column | `make clock-skew` |
+| compute clock, setup at SS with 5% OCV | 889 ps | tile +20.2 ps, top +8.7 ps, flat +11.8 ps | sign-off, `make flat-timing` |
+| hold at SS and FF | met | tile +8.7 ps, top +10.9 ps in both modes, flat +8.5 ps | sign-off, `make flat-timing` |
+| tile and spine registers, one mean clk arrival | within the 27 ps setup uncertainty | 7.0 ps at SS, 6.8 ps at FF, worst column | `make clock-skew` |
+| registers behind each gate of `clk` against the control region's plain ones | within 15 ps at SS and FF | 8.3 ps at SS, 7.0 ps at FF, worst gate (release 1.2: 29.5 and 12.6 ps) | `make gate-arrivals` |
+| `fabric_clk` port registers, spread at SS | at most 50 ps | 16.9 ps (release 1.2: 111.7 ps) | `make gate-arrivals` |
+| the top's hold buffers (instances named `hold<N>` in its final netlist) | at most 2,450 | 852 (release 1.1: 1,954, release 1.2: 4,714) | `make gate-arrivals` |
 | clock gating | throughout | 82.2 % of the tile's flops and 81.7 % of the top's behind a gate, 82.2 % of the design's | `make gate-share` |
 | tile latency, every site | at most 140 cycles, spread 0 | 127 cycles, spread 0, on RTL and on the routed netlist | tile bench, `make latency-netlist` |
 | site interval per tile | at most 108 cycles | 108 | tile and top benches |
@@ -51,11 +53,11 @@ times both levels as one design.
 | tile die area | at most 10,400 um2 | 10,391.2 um2 (100.224 x 103.68 um) | sign-off goals |
 | top die area | at most 150,900 um2 | 141,309.8 um2 (644.544 x 219.24 um) | sign-off goals |
 | tile utilization | 62 % | 61.6 % routed | `make check-routed-tile` |
-| placed cells | about 430,000 | 455,203 in the routed layouts (12 x 36,674 + 15,115), fill and taps aside | `make vt-share`, `make region-use` |
+| placed cells | about 430,000 | 451,074 in the routed layouts (12 x 36,674 + 10,986), fill and taps aside | `make vt-share`, `make region-use` |
 | SLVT share, tile and total | at most 32 % | 12.3 % and 11.9 % routed | `make vt-share` |
 | channel between tiles | at most 10 um | 5.184 um | `make check-floorplan` |
-| static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.55 % top with the tiles' current | sign-off ir |
-| power, workload at TT | none set | 14.3 mW a tile; the top 174.7 mW with its tiles, of which its own logic 2.53 mW (release 1.1: 177.1 and 4.96 mW) | sign-off power, `make power-split` |
+| static IR drop | 0.5 % tile, 2.5 % top | 0.243 % tile, 1.59 % top with the tiles' current | sign-off ir |
+| power, workload at TT | none set; the top's own below release 1.2's 2.525 mW | 14.3 mW a tile; the top 174.6 mW with its tiles, of which its own logic 2.466 mW (release 1.2: 174.7 and 2.525 mW; release 1.1: 177.1 and 4.96 mW) | sign-off power, `make power-split` |
 | stage balance, arithmetic stages | at least 60 % of the period | 71.7 to 79.0 % on the routed tile at SS | `make stage-balance-routed` |
 | scan chains | 4 per tile, 2N+2 at the top | all 26 chains of the top shift clean, gates held open by `scan_en` (24 of 3,634 or 3,636 flops, 1,541 and 226) | `make scan-shift`, `make scan-shift-top` |
 | unknown control outputs after reset | none | none, RTL and synthesized netlists | `make reset-x` |
@@ -91,26 +93,34 @@ Known weaknesses, none of which fails a check:
   proves mutant 21 equivalent within its fixed 20 s of CPU, which one CI run
   overran on a loaded machine; patience does not lengthen that time. CI runs
   the tile's front end alone.
-- The top's setup margin is thin: +6.1 ps at SS on `site_in_valid[5]`
-  into tile 5. The stream inputs' hold and setup windows are both narrow,
-  because the tile's input-to-ready paths use most of the period, and the
-  ECO stage keeps 11 ps of hold there at the cost of setup.
-- The tree builder does not balance the gated subtrees against each other.
-  The top's hold buffers rose from 1,954 to 4,714, most of them at the scan
-  inputs and data inputs of the sequencer's registers between registers
-  behind different gates. The top's placed cells rose accordingly, though
-  its synthesized cells fell from 6,934 to 5,619.
-- The fabric clock's gated branches are not trimmed: its port registers
-  spread 85 ps at SS against the command's 100 ps.
-- In the final layout the ECO stage found nothing to repair (hold and
-  setup were above its margins on its own extraction), so release 1.2's
-  layout carries no ECO cell; its repairs are shown on release 1.1's layout
-  (run e1) and on an earlier build of release 1.2.
-- Flat timing reads the top's port hold 5.5 ps worse than the top's own
-  report (+5.7 against +11.2 ps on `cmd_data[60]` at FF), because the port
-  budgets count from the mean clock arrival of every register the timer
-  sees, tile registers included. It gives every tile copy the same SPEF and
-  treats coupling as ground.
+- The top's setup margin is thin: +8.7 ps at SS by the tiles' views, on
+  the stream inputs into the tiles, whose hold and setup windows are both
+  narrow because the tile's input-to-ready paths use most of the period.
+  The tiles' views and flat timing count the port budgets from different
+  references (the top's own registers, or all registers), so the top's
+  registers are aimed between them: the trim allows 9 ps at SS and 7 ps at
+  FF for what global-route wires misjudge against extraction, a measured
+  correction (runs b4 to b8) that a new floorplan or tree may need to
+  measure anew.
+- Hold repair no longer pads ends that meet its margin against crosstalk,
+  and no check of the project or the sign-off command analyses crosstalk.
+  The output ports that lost about 1,970 such buffers meet hold by 33.6 ps
+  in flat timing.
+- The gates' delay cells cost more power than the plan derived: 44 cells in
+  front of the 22 gates against about 15, so the top's own power fell from
+  2.525 to 2.466 mW rather than to the 2.44 mW expected. The fabric clock's
+  plain registers now arrive with its gated ones, 182 ps at SS against
+  105 ps before (integration notes).
+- The ECO stage trims the gates' delay cells on extracted wires, repairs
+  hold to 13 ps and keeps setup to 11 ps on its own extraction; in release
+  1.3 it added 86 buffers, resized 31 cells and rerouted 241 nets with no
+  router violation. Sign-off reads hold up to 1.7 ps and setup up to 6 ps
+  worse than the stage's extraction.
+- Flat timing reads the top's hold 2.4 ps worse than the top's own report
+  (+8.5 against +10.9 ps, on `site_in_valid[0]` into tile 0 at FF), because
+  the port budgets count from the mean clock arrival of every register the
+  timer sees, tile registers included. It gives every tile copy the same
+  SPEF and treats coupling as ground.
 - The hand-off SDC of each mode and corner reproduces the sign-off timing of
   that corner to 0.00 ps. As OpenSTA applies a reference pin, the sign-off
   command times each output half the reference register's early-to-late
