@@ -352,6 +352,18 @@ give the figure.
      - 644.5 x 219.2 um die
      - `r1_2_release.rst`_
 
+   * - r11b
+     - top
+     - c7e4972
+     - release 1.1's top rebuilt from its commit for the hold-buffer split; not signed off
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `d14_balance.rst`_
+
    * - b1 to b8
      - top
      - 04f44c2

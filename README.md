@@ -7,7 +7,7 @@ per-tile credits, and twelve copies of one hardened logic-only tile,
 `nassa_tile`. Each tile applies the clover-improved Wilson operator to one
 lattice site every 108 cycles, bit-exact against the reference model.
 
-<img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d12)" width="640">
+<img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d14)" width="640">
 
 **Release 1.3: see [runs/r1_3_release.rst](runs/r1_3_release.rst) for its
 commit and verdicts.** Release 1.3 balances the top's clock tree below its
