@@ -645,7 +645,8 @@ signoff:
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault \
 	  reset-x reset-step reset-step-fault \
 	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
-	  flat-timing flat-timing-fault clock-skew clock-skew-fault handoff gate-share region-use power-split \
+	  flat-timing flat-timing-fault clock-skew clock-skew-fault gate-arrivals gate-arrivals-fault \
+	  handoff gate-share region-use power-split \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	exit $$status
 
@@ -723,6 +724,7 @@ help:
 	@echo "check-routed-tile      routed tile's outline, 62% utilization, pins, chains"
 	@echo "flat-timing            both routed levels timed as one design, SS and FF"
 	@echo "clock-skew             tile registers against their spine registers"
+	@echo "gate-arrivals          each clock gate's registers, fabric_clk spread, hold buffers"
 	@echo "vt-share               SLVT share of the tile and of the design"
 	@echo "gate-share             flops behind a clock gate, synthesized netlists"
 	@echo "region-use             placed cells and use of the top's regions"
