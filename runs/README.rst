@@ -388,6 +388,30 @@ give the figure.
      - 644.5 x 219.2 um die
      - `d14_balance.rst`_
 
+   * - t11
+     - tile
+     - f434028
+     - SIGNOFF PASS (make signoff and release run, release 1.3)
+     - +20.2
+     - 0
+     - +8.7
+     - 2 tracks
+     - 0
+     - 61.6 % of 9,824 um2
+     - `r1_3_release.rst`_
+
+   * - d15
+     - top
+     - f434028
+     - SIGNOFF PASS (make signoff and release run, release 1.3)
+     - +8.7
+     - 0
+     - +10.9
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_3_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -406,3 +430,4 @@ give the figure.
 .. _d12_gates_eco.rst: d12_gates_eco.rst
 .. _r1_2_release.rst: r1_2_release.rst
 .. _d14_balance.rst: d14_balance.rst
+.. _r1_3_release.rst: r1_3_release.rst

@@ -9,8 +9,17 @@ lattice site every 108 cycles, bit-exact against the reference model.
 
 <img src="doc/images/nassa_dsl_routed.png" alt="Routed top, 12 tiles, M1 to M7 (run d14)" width="640">
 
-**Release 1.3: see [runs/r1_3_release.rst](runs/r1_3_release.rst) for its
-commit and verdicts.** Release 1.3 balances the top's clock tree below its
+**Release 1.3, commit f434028. Signed off: SIGNOFF PASS at both levels.**
+With the lock present the whole sign-off command gave SIGNOFF PASS with
+`--release` at the tile (28 passed) and the top (30 passed), and `make
+signoff` from a clean clone of f434028 exited 0 in 114 minutes: SIGNOFF
+PASS at both levels, the top's `record` check passing against the
+commit's own figures, every own check passing and every fault case failing
+as it must. The clean clone's tile equals release 1.2's by the hashes of
+its database, views and flow stamps, and its top equals run d14's. CI alone
+on the machine: 24 steps passed in 1,161 s. Nothing is pending.
+[runs/r1_3_release.rst](runs/r1_3_release.rst) holds the verdict tables,
+the figures against release 1.2 and what was not run. Release 1.3 balances the top's clock tree below its
 22 clock gates (section 9.2 of the specification): a matched delay in front
 of each gate, trimmed at the tree and again on extracted wires in the ECO
 stage, `fabric_clk`'s plain registers behind a trimmed chain, scan chains
@@ -31,10 +40,10 @@ and release 1.0 is commit d4f7051
 
 ## Targets and results
 
-The top's figures below come from run d14 (release 1.3's layout, the record
-run of the whole sign-off command but its bench, mutants and decks, and the
-project's own checks), the tile's from run t10 of release 1.2, whose layout
-release 1.3 keeps; the records are listed in [runs/README.rst](runs/README.rst). The sign-off
+The figures below come from runs t11 and d15 of release 1.3 (the release
+runs and `make signoff` at commit f434028; the top's layout is run d14's,
+the tile's release 1.2's) and the project's own checks on that layout; the
+records are listed in [runs/README.rst](runs/README.rst). The sign-off
 command times the top against the tile's Liberty views; `make flat-timing`
 times both levels as one design.
 
@@ -72,10 +81,11 @@ included), the bit-exact model and its vectors, the RTL of both levels with
 clock gates at both, both testbenches and the reset-stepping test,
 constraints for both modes at both levels, synthesis, floorplans at the 62%
 tile outline and a top sized from its contents, power grids, scan, the
-tile's clock tree and the top's designed clk trunk with its gated tap,
-routing, the top's ECO stage and GDS of both levels, the sign-off of both
-levels (release runs of release 1.2), flat timing across the hierarchy, the
-clock skew check, and the hand-off files of both levels (`make handoff`).
+tile's clock tree and the top's designed clk trunk with its gated tap and
+the tree balanced below its gates, routing, the top's ECO stage and GDS of
+both levels, the sign-off of both levels (release runs of release 1.3), flat
+timing across the hierarchy, the clock skew and gate arrival checks, and the
+hand-off files of both levels (`make handoff`).
 
 Open: nothing. [signoff/pending](signoff/pending) is empty, and the
 release runs of both levels gave SIGNOFF PASS with the lock present.
