@@ -351,3 +351,78 @@ both                                none                  reset value
 A configuration write that no reset meets is answered OKAY after at most 10
 wait states, or ERROR with the first cycle of the response after at most 10
 wait states. A read is answered within 8 wait states.
+
+9. ECO 1: Saturation Interrupt
+==============================
+
+This section holds for ECO 1's macro only, which is release 1.4's with the
+change of the Nassa-DSL Design Specification, section 14. Everything that
+this section does not name behaves exactly as in release 1.4. Its figures
+hold at the nominal clock periods and NUM_TILES = 12.
+
+9.1 Registers
+-------------
+
+The register map of section 7.1 changes in these rows:
+
+=======  ===========  =======  ==========================================  ======  ==========
+Offset   Register     Bits     Field                                       Access  Reset
+=======  ===========  =======  ==========================================  ======  ==========
+0x000    ID           [31:0]   identification                              RO      0x4E445333
+0x020    IRQ_ENABLE   [1]      saturation                                  RW      0
+0x020    IRQ_ENABLE   [31:2]   reserved                                    RO      0
+0x024    IRQ_STATUS   [1]      saturation                                  W1C     0
+0x024    IRQ_STATUS   [31:2]   reserved                                    RO      0
+=======  ===========  =======  ==========================================  ======  ==========
+
+A write of IRQ_ENABLE that writes byte 0 sets bit 1 to ``ahb_wdata[1]``, and
+a write of IRQ_STATUS that writes byte 0 with ``ahb_wdata[1]`` at 1 clears
+bit 1, each with no wait state, as for bit 0. ``irq`` is 1 while any
+IRQ_STATUS bit is 1 together with its IRQ_ENABLE bit.
+
+9.2 Saturation Event
+--------------------
+
+The saturation event is raised in the ``fabric_clk`` cycle in which a copy
+of the ``clk`` domain's registers arrives (section 7.2) that is the first to
+hold a count of SATURATED increased since the copy before it. IRQ_STATUS bit
+1 is set by it. Sites saturated between two copies raise one event. When the
+bit is set, SATURATED as read already counts every site that raised it.
+
+From the ``clk`` edge at which a tile accepts the last result beat of a
+saturated site to the ``fabric_clk`` edge after which IRQ_STATUS bit 1 (and
+``irq``, if enabled) is 1, at least 4 cycles of ``clk`` plus 2 cycles of
+``fabric_clk`` pass, and at most 15 cycles of ``clk`` plus 9 cycles of
+``fabric_clk``. The tile's column accounts for up to 5 cycles of ``clk`` of
+the spread, the copy's handshake for the rest.
+
+9.3 Meeting Rules and Resets
+----------------------------
+
+Neither reset, nor the release of either, sets either IRQ_STATUS bit.
+
+=============================================  ==========================================================
+Case                                           Outcome
+=============================================  ==========================================================
+event and a clearing write in one cycle        the bit stays set, for bit 0 and bit 1 alike
+event and the fabric reset in one cycle        the bit is 0: the reset wins
+compute reset alone                            IRQ_ENABLE and IRQ_STATUS, both bits, keep their values.
+                                               SATURATED is cleared, and the clearing raises no event.
+                                               An event whose copy has not arrived when the fabric
+                                               domain first sees the reset is dropped, and while the
+                                               fabric domain sees it no event is raised
+fabric reset alone                             IRQ_ENABLE and IRQ_STATUS, both bits, go to 0. An event
+                                               not yet raised when ``fabric_rst_n`` falls is dropped,
+                                               and so are sites counted before it rises. Sites counted
+                                               more than 4 cycles of ``fabric_clk`` plus 3 cycles of
+                                               ``clk`` after it rises raise the event as usual; those
+                                               in between may or may not
+both resets                                    as the later of the two
+=============================================  ==========================================================
+
+9.4 Telling the Macros Apart
+----------------------------
+
+ID reads 0x4E445333 in ECO 1's macro and 0x4E445331 in release 1.4's. In
+release 1.4's macro IRQ_ENABLE bit 1 reads 0 whatever is written; in ECO
+1's it reads back the value written.

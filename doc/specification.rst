@@ -1038,3 +1038,202 @@ without the lemmas, which would otherwise fail first.
 A register without a reset starts at 0 in both copies, so a difference
 that would show only from other power-up values is not covered, nor is
 mode ``shift``. The proofs read the RTL, not the netlist.
+
+13. Spare Cells
+===============
+
+From release 1.4 both levels carry spare cells, so that a late fix can be
+made in metal alone, on new masks for the wires and vias but not for the
+base layers.
+
+13.1 Cluster Mix
+----------------
+
+The mix of one cluster is taken from what a small fix at either level
+needs. A register with an enable and a synchronous reset, the most common
+late change, takes a scan flop, a mux for the enable and an AND term for the
+reset. The kit's only scan flop, SDFHx1, has no Q, so each flop used also
+takes an inverter, and the kit has no two-input mux, so a mux is an AO22
+whose second select is the first one inverted. A decode or a qualifier takes
+NAND, NOR and OAI gates, a compare, a parity or a counter bit an XOR, a long
+new branch a buffer, and a hold repair a delay cell. One cluster holds:
+
+=================  =====  ==========================================================
+Cell               Count  Use
+=================  =====  ==========================================================
+SDFHx1             2      registers; scan flops, stitched and clocked like the rest
+INVx1              3      the flops' missing Q, a select's complement, a polarity
+NAND2xp5           2      decodes and qualifiers
+NOR2xp33           3      decodes, qualifiers, an AND of two inverted outputs
+AO22x1             2      a two-input mux each, with one inverter for its select
+OA21x2             1      an enable or a hold term ANDed with a reset
+OAI21xp5           1      an OR of a new term into an existing output
+XOR2xp5            1      a compare, a parity or a counter bit
+BUFx2              1      a long branch or a second load on a weak net
+HB1xp67            1      hold repair of a new path
+=================  =====  ==========================================================
+
+That is 17 spare cells of 1.852 um2, and one TIELOx1 (0.044 um2) ties every
+input of the cluster but the flops' clock, scan enable and scan input. All
+are LVT, the first flavour at both levels: a swap of flavour changes the
+implants and is not a metal-only change, so a spare is built fast, and its
+leakage is negligible at this count.
+
+13.2 Counts and Places
+----------------------
+
+The tile's cells (release 1.3, run t11: 36,674 cells but fill, decap and
+taps) ask for 184 spares at 0.5 %. Twelve clusters give 204 spare cells of
+22.2 um2 and 12 ties, 0.23 % of the core, which moves the routed
+utilization from 61.6 % to about 61.8 %, within the 62 % limit. They stand at
+the centres of a 4 x 3 grid over the core, where the logic fills the core
+evenly at 62 %.
+
+The top's own cells (10,986 placed in release 1.3) ask for 220 spares at
+2 %. Fifteen clusters give 255 spare cells of 27.8 um2 and 15 ties, 2.3 % of
+the top's own cells once they are added:
+
+- in the control region, at the centre of each unit's cells after global
+  placement: ``u_ahb_regs`` (two ``fabric_clk`` clusters), the fabric side
+  of ``u_cdc`` (one ``fabric_clk`` cluster), and ``u_cdc``, ``u_command``,
+  ``u_config``, ``u_credits``, ``u_reset`` and ``u_sequencer`` (one ``clk``
+  cluster each);
+- along the spine, one ``clk`` cluster at the centre of each column's link
+  registers.
+
+A cluster's domain is that of its flops. At the top a control-region
+cluster's ``clk`` flops hang on the control tap, a spine cluster's on its
+column's tap, and the ``fabric_clk`` flops on the plain ``fabric_clk``
+leaf. The tile's flops are on its one ``clk``.
+
+13.3 Insertion
+--------------
+
+The spares are created after global placement, each cluster at its point,
+and the detailed placement legalizes them among the logic. Every input but
+a flop's clock, scan enable and scan input is tied to the cluster's TIELO,
+and outputs are left open. The gates and the ties are marked dont_touch, so
+that no repair removes, sizes or buffers them. The flops are left free,
+since the tree builder stops on a dont_touch sink, and with their scan
+output in a chain none is unloaded. Each spare flop's data input is tied
+low, its scan enable joins ``scan_en``'s net, and it is stitched into a
+chain of its own domain: the tile splices each into the link of its nearest
+chain flop; the top stitches them with its ordered chains, so that the
+``clk`` chain and the ``fabric_clk`` chain each take their domain's spares.
+A flop that an ECO uses then stays clocked and scanned, and both levels keep
+full scan.
+
+The run record gives the spare cells placed at each level, their area, the
+routed utilization and timing against release 1.3, and for each unit of the
+top's control region the distance to the nearest spare flop and the
+nearest spare gate in each domain.
+
+14. ECO 1: Saturation Interrupt
+===============================
+
+ECO 1 adds the saturation interrupt of the Nassa-DSL Interface
+Specification, section 9, to release 1.4's top, in metal alone. The tile is
+unchanged. The RTL of release 1.4 stays frozen: the change is a patch that
+the ECO's make target applies to a copy of the RTL and of the top
+testbench, and the copy is the ECO's design.
+
+14.1 Change
+-----------
+
+Five registers are added, named as below in the patched RTL:
+
+==================================  ==============  ===============================================
+Register                            Clock           Next state
+==================================  ==============  ===============================================
+``u_cdc.sat_pending``               ``clk``         0 on the compute clear; else the counter's
+                                                    activity on a status capture; else itself OR
+                                                    that activity
+``u_cdc.sat_hold``                  ``clk``         ``sat_pending`` on a status capture, else itself
+``u_cdc.sat_copy``                  ``fabric_clk``  0 on the copy's reset; else ``sat_hold`` when
+                                                    the copy is taken, else itself
+``u_ahb_regs.irq_enable_sat``       ``fabric_clk``  0 in the fabric reset; else ``ahb_wdata[1]`` on
+                                                    a write of IRQ_ENABLE's byte 0, else itself
+``u_ahb_regs.irq_status_sat``       ``fabric_clk``  0 in the fabric reset; else 1 on the event;
+                                                    else 0 on a write of IRQ_STATUS's byte 0 with
+                                                    ``ahb_wdata[1]`` at 1, else itself
+==================================  ==============  ===============================================
+
+The counter's activity is the enable of SATURATED's low-half clock gate
+without its clear: a nonzero step or a pending carry. It is 1 in the cycle
+before the count changes, so ``sat_pending`` rises with the count, and a
+status capture, which waits out a carry, takes a count that already holds
+the site. The compute clear is the one that clears the status request and
+the sweep-done pending bit: the compute reset or the fabric link's reset.
+``sat_hold`` crosses to the fabric domain like the status bundle, held
+while its request is in flight; ``sat_copy`` is taken and reset with the
+bundle's copy, and the event is ``capture_q AND sat_copy``, like the
+sweep-done event. The read of IRQ_ENABLE and IRQ_STATUS gains bit 1, ``irq``
+becomes ``(status[0] AND enable[0]) OR (status[1] AND enable[1])``, and the
+read of ID gains bit 1 (0x4E445333).
+
+14.2 Mapping onto the Spares
+----------------------------
+
+The logic is written with the nets that the final netlist already has:
+the clock gates' enables of SATURATED's low half, the status bundle's
+holding register and copy; the compute clear's complement; the status
+capture's complement; the copy's reset term; ``capture_q``'s output; the
+fabric reset and its complement; the decodes of words 0, 8 and 9; the
+written-byte-0 qualifier; IRQ_ENABLE's write enable and its complement; the
+read qualifier; bit 1's last read gate; the old ``irq`` gate; and
+``ahb_wdata[1]`` behind its input buffer. Each net is found by the
+synthesized instance that drives it, whose name survives the layout flow.
+Every flop used gives its value on QN, and the gates take it as it is:
+
+=============================  ======================================================  ============
+Register or output             Gates                                                   Domain
+=============================  ======================================================  ============
+``sat_pending``                NOR2 (held and no capture), OA21 (activity OR held,     ``clk``
+                               AND not cleared)
+``sat_hold``                   AO22 (the mux on the capture, on QN), INV               ``clk``
+``sat_copy``                   NOR2 (not reset AND held), INV x2 (the take's           ``fabric_clk``
+                               complement, QN), AO22 (the mux)
+``irq_enable_sat``             INV (``ahb_wdata[1]``'s complement, shared), AO22       ``fabric_clk``
+                               (the mux on QN), NOR2 (the reset)
+``irq_status_sat``             NAND2 and NOR2 (the clearing write), NOR2 (held and     ``fabric_clk``
+                               not cleared), NOR2 (the event), OA21 (event OR held,
+                               AND not in reset)
+``irq``                        INV (the old ``irq``), OAI21 (OR of bit 1's term)       ``fabric_clk``
+read bit 1                     INV x2 (both new registers), AO22 (words 8 and 9),      ``fabric_clk``
+                               NOR2 (with word 0), OA21 (into the last read gate)
+=============================  ======================================================  ============
+
+That is 5 flops and 23 gates: 2 flops and 4 gates from the ``clk`` cluster
+of ``u_cdc``, and 3 flops and 19 gates from the ``fabric_clk`` clusters of
+``u_ahb_regs`` and ``u_cdc``, which together hold the 6 NOR2, 6 INV and 2
+OA21 the fabric side needs. Old gates whose output the change takes over
+stay in place, driving the new gate. No cell is added, removed, moved or
+resized; the spares used leave their tie, and their data inputs their tie.
+
+14.3 Routing
+------------
+
+The ECO starts from release 1.4's final database of the top. The changed
+nets are those whose pins change: each net that gains or loses a pin, and
+each new net between spares. Their wires are removed and routed again on M2
+to M4, with M1 for pin access only. Every other net keeps its wires, and M5
+to M9 and the vias V4 to V8 stay as they are, so the masks from M5 up are
+reused. Fill is added again where the new wires leave room, and the views,
+netlist, extraction and GDS are written anew from the changed database. The
+tile, its GDS and its views are release 1.4's, and the top's LEF is
+unchanged.
+
+14.4 Timing and Checks
+----------------------
+
+The new paths lie in the control region, within one or two clusters of the
+nets that they use. The ``fabric_clk`` paths have the 2 ns period and the
+AHB ports' 0.8 ns budgets; the ``clk`` path from the counter's gate enable
+to ``sat_pending`` is one gate longer than the gate's own enable path. The
+top's worst setup and hold in each mode and at each corner must stay within
+2 ps of release 1.4's. The ECO's sign-off configuration holds the top's
+limits and judges the frozen layers. Equivalence is judged against the
+patched RTL, synthesized as release 1.4's was. The crossings gain one
+qualified crossing, ``sat_hold`` to ``sat_copy``. The ECO's bench is the
+patched top testbench with the runs of the Nassa-DSL Interface
+Specification, section 9.
