@@ -316,9 +316,11 @@ gives its disposition.
      - moderate
      - The integration notes give the new insertion at SS and FF from the
        final views. The final netlist's clock trace finds 226 flops on
-       ``fabric_clk`` (206 gated, 20 plain) and 1,541 on ``clk``; section
-       9.1's count of 228 and 1,539 comes from the synthesized netlist's
-       split, and the two-flop difference is not traced further.
+       ``fabric_clk`` (206 gated, 20 plain) and 1,541 on ``clk``. Section
+       9.1 gave 228 and 1,539 up to release 1.3; the trace for release 1.4
+       found the synthesized netlist's split equal to the final one's, and
+       section 9.1 now gives 226 and 1,541 with the synchronizers split by
+       the clock that samples them.
      - sign-off slack (AHB input hold at FF) and ``make gate-arrivals``
        (every ``fabric_clk`` register) (run d14)
    * - B8

@@ -620,8 +620,22 @@ the gate narrows a load whose value nothing reads.
      - 3 x 33
      - compute reset
 
-These 22 gates hold 1,443 of the top's 1,767 flops: 206 of 228 in
-``fabric_clk`` and 1,237 of 1,539 in ``clk``. Counted on the synthesized
+These 22 gates hold 1,443 of the top's 1,767 flops: 206 of 226 in
+``fabric_clk`` and 1,237 of 1,541 in ``clk``. The split by clock is traced
+in the final netlist of release 1.3, from each flop's clock pin through the
+tree's buffers and the clock gates back to the ``clk`` or ``fabric_clk``
+port. The synthesized netlist gives the same split, as do the top's two scan
+chains (Nassa-DSL Integration Notes, section 6). The 20 ungated flops of
+``fabric_clk`` are the AHB slave's own registers (8), the fabric half of the
+crossings (8) and the synchronizers ``u_sync_core_reset`` and
+``u_sync_status_request`` (4). A synchronizer belongs to the clock that it
+samples on, so ``u_sync_fabric_reset``, which brings the fabric reset into
+the compute domain (section 6.2), is counted in ``clk``. Up to release 1.3
+this paragraph gave 228 and 1,539, a split written before the netlist
+existed; its two extra ``fabric_clk`` flops are most likely that
+synchronizer's, which its name places in the fabric domain. These
+counts are release 1.3's; the spare flops of section 13 add to both from
+release 1.4. Counted on the synthesized
 netlists (``make gate-share``, release 1.2), 81.7 % of the top's flops and
 5,977 of the tile's 7,270 (82.2 %, its netlist unchanged since release 1.1)
 are behind a gate, and 73,167 of the design's 89,007 (82.2 %). C9 loads in release 1.1 in
@@ -645,8 +659,14 @@ The groups below stay ungated, each for the reason given.
    * - spine registers of ``u_link`` (reset, done and saturation chains)
      - 117
      - shift registers that load in every cycle, and the spine's skew rule (section 9) is kept on plain clocks
-   * - synchronizers (``lib_sync2``, ``lib_reset_sync``)
-     - 13
+   * - synchronizers of ``fabric_clk`` (``u_cdc.u_sync_core_reset``,
+       ``u_cdc.u_sync_status_request``)
+     - 4
+     - a synchronizer takes every edge
+   * - synchronizers of ``clk`` (``u_reset.u_reset_sync``,
+       ``u_cdc.u_sync_fabric_reset``, ``u_cdc.u_sync_write``,
+       ``u_cdc.u_sync_status_ack``)
+     - 9
      - a synchronizer takes every edge
    * - ``u_credits``: picks, request valids, last column and row, accepted, done and saturation sums
      - 29
