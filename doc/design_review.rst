@@ -15,7 +15,9 @@ only the requirements and the plan, and the clock gates of the top
 (items G1 to G7, release 1.2) once more in the same way before their RTL
 was merged, and the plan to balance the top's tree below those gates
 (items B1 to B8, release 1.3, specification section 9.2) once more before
-the flow was changed. Every finding is listed below with the fix that the
+the flow was changed, and the plan of release 1.4's spare cells and ECO 1
+(items E1 to E11, specification sections 13 and 14, interface specification
+section 9) once more before its patch was written. Every finding is listed below with the fix that the
 specification adopted and the test or run that covers it. A
 bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 ``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
@@ -332,6 +334,106 @@ gives its disposition.
        workload.
      - run record of d14 (hold buffers by kind); ``make power-split``
        (runs d13, d15)
+
+   * - E1
+     - A compute reset could set IRQ_STATUS[1] from a stale ``sat_hold``,
+       which has no reset, if the copy reloaded it while the fabric domain
+       sees the reset.
+     - serious
+     - Not a fault of the plan: ``sat_copy`` takes the copy's reset term,
+       which holds the compute reset as the fabric domain sees it, so it is
+       0 there, and ``capture_q`` is 0 from the second such cycle; after the
+       reset the first capture writes ``sat_hold`` before any copy is taken.
+       Specification 14.1 and interface 9.3 now say so.
+     - ``eco1 test=sat_compute_reset`` (a saturated sweep, the bit cleared,
+       then the compute reset in each ``clk`` cycle of a status round;
+       both bits read during and after); mutants at the ECO's level
+   * - E2
+     - Rerouting every changed net on M2 to M4 would remove the M5 to M7
+       segments and V4 vias of tapped nets and change old sinks' timing.
+     - serious
+     - Only nets whose wires lie on M1 to M4 in release 1.4 are tapped; a
+       net with wires on M5 or above is reached through a local net of the
+       same value (its complement through a spare inverter). The ECO
+       script lists the layers of every changed net before and after.
+     - sign-off frozen (layers M5 to M9 and V4 to V8 unchanged) and slack
+       within 2 ps of release 1.4 (ECO record)
+   * - E3
+     - The ECO's bench and its runs were not defined; the meet run could
+       not place a write in the event's cycle; no run checked the delay
+       bound.
+     - serious
+     - The patched bench has the runs of specification 14.5; the meet run
+       measures the event's cycle and writes in the cycles before, at and
+       after it; a monitor checks the delay bound of every saturated site.
+     - ``eco1 test=sat_set``, ``sat_clear``, ``sat_meet``, ``sat_mask``,
+       ``sat_compute_reset``, ``reset_traffic`` (each reset alone) and
+       ``first_access`` (each reset)
+   * - E4
+     - Equivalence cannot match the five spare flops that the ECO uses by
+       name, and a register written inside the bundle's gated group would
+       differ in its clock.
+     - serious
+     - The new registers are plain registers with an enable outside any
+       clock gate. Sign-off's equivalence handles renamed registers; if it
+       does not match them, the ECO renames the five used spares to the
+       patched RTL's names, listed as an exception of [frozen].
+     - sign-off equiv and rtl at ``nassa_dsl_eco1``
+   * - E5
+     - Some tapped nets may not exist after synthesis, and SATURATED has one
+       clock gate, not a low-half one.
+     - moderate
+     - Section 14.2 names one gate, and the ECO record gives each tapped
+       net by its driver in release 1.4's netlist; the ECO script stops when
+       a driver is missing.
+     - the ECO script's own net checks, and equivalence
+   * - E6
+     - A repair in the ECO would add cells; long new branches could break
+       slew or slow an old enable path; the new crossing needs its entry.
+     - moderate
+     - The ECO runs no repair or trim; each new connection's length is
+       given, and the nearer cluster serves; the crossing is listed by the
+       spare's name.
+     - sign-off electrical and slack at ``nassa_dsl_eco1``; frozen's
+       figures (no cell added, removed, moved or resized)
+   * - E7
+     - The plan lacked the [frozen] exceptions, fill, the abstract, the
+       checks on the ECO'd top, coverage, mutants, CI and the record.
+     - moderate
+     - Section 14.5 lists them.
+     - ``nassa_dsl_eco1`` with ``--release``; own checks on the ECO'd top;
+       hash of the tile and of the top's LEF
+   * - E8
+     - Interface 7.5 did not say that a compute reset of a busy engine
+       raises no sweep-done event, and nothing read IRQ_STATUS at a reset.
+     - moderate
+     - Interface 7.5 says so (the compute reset clears the sweep-done
+       register and its pending bit).
+     - ``eco1 test=sat_compute_reset`` reads both bits around a compute
+       reset of a busy engine
+   * - E9
+     - The event was defined by a count that increased, which fails at the
+       wrap and after a reset copy; the first cycle of a compute reset and
+       resets that start together were not covered.
+     - minor
+     - Interface 9.2 defines the event by sites counted since the previous
+       capture; 9.3 gives the first cycle and both resets.
+     - ``eco1 test=sat_compute_reset`` and ``reset_traffic``
+   * - E10
+     - Section 9.1 gave 228 and 1,539; gate share with spare flops was not
+       given.
+     - minor
+     - Section 9.1 corrected to 226 and 1,541; section 13.2 gives gate
+       share with and without the spare flops.
+     - ``make gate-share`` (synthesized netlists, which hold no spares)
+   * - E11
+     - One tie drives 33 inputs; both register-file clusters had one point;
+       the tile's margin to 62 % was not shown with hold buffers.
+     - minor
+     - Two ties a cluster (16 and 17 inputs); the register file's clusters
+       3 um above and below its centre; the record gives the routed
+       utilization.
+     - sign-off electrical; ``make check-routed-tile`` (run record)
 
 2. Open Cover
 =============

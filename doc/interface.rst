@@ -262,8 +262,9 @@ the frozen RTL.
 -------------
 
 The sweep-done event is raised in the ``clk`` cycle in which the engine
-turns from busy to idle. IRQ_STATUS bit 0 is set by that event and cleared
-by writing 1. If the event and a clearing write meet in one cycle, the bit
+turns from busy to idle. A turn to idle caused by the compute reset raises
+no event: the reset clears the event's register and its pending copy.
+IRQ_STATUS bit 0 is set by that event and cleared by writing 1. If the event and a clearing write meet in one cycle, the bit
 stays set. ``irq`` is the AND of IRQ_STATUS and IRQ_ENABLE.
 
 7.6 Counters
@@ -384,17 +385,21 @@ IRQ_STATUS bit is 1 together with its IRQ_ENABLE bit.
 --------------------
 
 The saturation event is raised in the ``fabric_clk`` cycle in which a copy
-of the ``clk`` domain's registers arrives (section 7.2) that is the first to
-hold a count of SATURATED increased since the copy before it. IRQ_STATUS bit
-1 is set by it. Sites saturated between two copies raise one event. When the
-bit is set, SATURATED as read already counts every site that raised it.
+of the ``clk`` domain's registers arrives (section 7.2) that was captured
+after SATURATED counted at least one site since the capture before it, or
+since the compute clear. IRQ_STATUS bit 1 is set by it. Sites counted
+between two captures raise one event, the wrap of the count included. When
+the bit is set, SATURATED as read already counts every site that raised
+it.
 
 From the ``clk`` edge at which a tile accepts the last result beat of a
 saturated site to the ``fabric_clk`` edge after which IRQ_STATUS bit 1 (and
 ``irq``, if enabled) is 1, at least 4 cycles of ``clk`` plus 2 cycles of
 ``fabric_clk`` pass, and at most 15 cycles of ``clk`` plus 9 cycles of
 ``fabric_clk``. The tile's column accounts for up to 5 cycles of ``clk`` of
-the spread, the copy's handshake for the rest.
+the spread, the copy's handshake for the rest. The bounds hold with no
+reset between the beat and the event; configuration writes do not delay
+the copy.
 
 9.3 Meeting Rules and Resets
 ----------------------------
@@ -408,16 +413,19 @@ event and a clearing write in one cycle        the bit stays set, for bit 0 and 
 event and the fabric reset in one cycle        the bit is 0: the reset wins
 compute reset alone                            IRQ_ENABLE and IRQ_STATUS, both bits, keep their values.
                                                SATURATED is cleared, and the clearing raises no event.
-                                               An event whose copy has not arrived when the fabric
-                                               domain first sees the reset is dropped, and while the
-                                               fabric domain sees it no event is raised
+                                               An event whose copy has arrived by the first cycle in
+                                               which the fabric domain sees the reset is raised;
+                                               from the second such cycle until the first copy after
+                                               the reset no event is raised, and events not yet
+                                               raised are dropped
 fabric reset alone                             IRQ_ENABLE and IRQ_STATUS, both bits, go to 0. An event
                                                not yet raised when ``fabric_rst_n`` falls is dropped,
                                                and so are sites counted before it rises. Sites counted
                                                more than 4 cycles of ``fabric_clk`` plus 3 cycles of
                                                ``clk`` after it rises raise the event as usual; those
                                                in between may or may not
-both resets                                    as the later of the two
+both resets, in any overlap                    as the fabric reset alone, whose window ends with the
+                                               later of the two
 =============================================  ==========================================================
 
 9.4 Telling the Macros Apart

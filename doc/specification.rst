@@ -1093,8 +1093,9 @@ BUFx2              1      a long branch or a second load on a weak net
 HB1xp67            1      hold repair of a new path
 =================  =====  ==========================================================
 
-That is 17 spare cells of 1.852 um2, and one TIELOx1 (0.044 um2) ties every
-input of the cluster but the flops' clock, scan enable and scan input. All
+That is 17 spare cells of 1.852 um2. Two TIELOx1 (0.044 um2 each) tie every
+input of the cluster but the flops' clock, scan enable and scan input, taken
+in turn, so that each drives 16 or 17 inputs. All
 are LVT, the first flavour at both levels: a swap of flavour changes the
 implants and is not a metal-only change, so a spare is built fast, and its
 leakage is negligible at this count.
@@ -1104,17 +1105,20 @@ leakage is negligible at this count.
 
 The tile's cells (release 1.3, run t11: 36,674 cells but fill, decap and
 taps) ask for 184 spares at 0.5 %. Twelve clusters give 204 spare cells of
-22.2 um2 and 12 ties, 0.23 % of the core, which moves the routed
-utilization from 61.6 % to about 61.8 %, within the 62 % limit. They stand at
+22.2 um2 and 24 ties of 1.0 um2, 0.24 % of the core, which moves the routed
+utilization from 61.6 % to about 61.8 %, within the 62 % limit; the record
+gives the routed figure with the hold buffers of the new chain links. They
+stand at
 the centres of a 4 x 3 grid over the core, where the logic fills the core
 evenly at 62 %.
 
 The top's own cells (10,986 placed in release 1.3) ask for 220 spares at
-2 %. Fifteen clusters give 255 spare cells of 27.8 um2 and 15 ties, 2.3 % of
-the top's own cells once they are added:
+2 %. Fifteen clusters give 255 spare cells of 27.8 um2 and 30 ties of
+1.3 um2, 2.3 % of the top's own cells once they are added:
 
 - in the control region, at the centre of each unit's cells after global
-  placement: ``u_ahb_regs`` (two ``fabric_clk`` clusters), the fabric side
+  placement: ``u_ahb_regs`` (two ``fabric_clk`` clusters, 3 um below and
+  3 um above that centre), the fabric side
   of ``u_cdc`` (one ``fabric_clk`` cluster), and ``u_cdc``, ``u_command``,
   ``u_config``, ``u_credits``, ``u_reset`` and ``u_sequencer`` (one ``clk``
   cluster each);
@@ -1125,6 +1129,11 @@ A cluster's domain is that of its flops. At the top a control-region
 cluster's ``clk`` flops hang on the control tap, a spine cluster's on its
 column's tap, and the ``fabric_clk`` flops on the plain ``fabric_clk``
 leaf. The tile's flops are on its one ``clk``.
+
+Gate share is counted on the synthesized netlists, which hold no spares, so
+its figures stand. Counted with the spare flops, which no gate clocks, the
+top's share is 1,443 of 1,797 flops (80.3 %), the tile's 5,977 of 7,294
+(81.9 %) and the design's 81.9 %.
 
 13.3 Insertion
 --------------
@@ -1169,7 +1178,7 @@ Register                            Clock           Next state
                                                     activity on a status capture; else itself OR
                                                     that activity
 ``u_cdc.sat_hold``                  ``clk``         ``sat_pending`` on a status capture, else itself
-``u_cdc.sat_copy``                  ``fabric_clk``  0 on the copy's reset; else ``sat_hold`` when
+``u_cdc.sat_copy``                  ``fabric_clk``  0 on the copy's reset term; else ``sat_hold`` when
                                                     the copy is taken, else itself
 ``u_ahb_regs.irq_enable_sat``       ``fabric_clk``  0 in the fabric reset; else ``ahb_wdata[1]`` on
                                                     a write of IRQ_ENABLE's byte 0, else itself
@@ -1178,7 +1187,7 @@ Register                            Clock           Next state
                                                     ``ahb_wdata[1]`` at 1, else itself
 ==================================  ==============  ===============================================
 
-The counter's activity is the enable of SATURATED's low-half clock gate
+The counter's activity is the enable of SATURATED's clock gate (C19)
 without its clear: a nonzero step or a pending carry. It is 1 in the cycle
 before the count changes, so ``sat_pending`` rises with the count, and a
 status capture, which waits out a carry, takes a count that already holds
@@ -1187,7 +1196,14 @@ the sweep-done pending bit: the compute reset or the fabric link's reset.
 ``sat_hold`` crosses to the fabric domain like the status bundle, held
 while its request is in flight; ``sat_copy`` is taken and reset with the
 bundle's copy, and the event is ``capture_q AND sat_copy``, like the
-sweep-done event. The read of IRQ_ENABLE and IRQ_STATUS gains bit 1, ``irq``
+sweep-done event. The copy's reset term holds the fabric reset, the link's
+reset and the compute reset as the fabric domain sees it, so ``sat_copy``
+is 0 while the fabric domain sees either reset, and ``capture_q`` is 0 from
+the second such cycle. ``sat_hold`` has no reset, as the bundle's holding
+register has none: the compute clear zeroes the status request and its
+acknowledge, so after a reset no copy is taken before the first capture has
+written ``sat_hold`` anew. The five registers are plain registers with an
+enable, outside every clock gate, as the spare flops are. The read of IRQ_ENABLE and IRQ_STATUS gains bit 1, ``irq``
 becomes ``(status[0] AND enable[0]) OR (status[1] AND enable[1])``, and the
 read of ID gains bit 1 (0x4E445333).
 
@@ -1201,8 +1217,12 @@ capture's complement; the copy's reset term; ``capture_q``'s output; the
 fabric reset and its complement; the decodes of words 0, 8 and 9; the
 written-byte-0 qualifier; IRQ_ENABLE's write enable and its complement; the
 read qualifier; bit 1's last read gate; the old ``irq`` gate; and
-``ahb_wdata[1]`` behind its input buffer. Each net is found by the
-synthesized instance that drives it, whose name survives the layout flow.
+``ahb_wdata[1]`` behind its input buffer. Each net is named in the ECO
+script by the instance that drives it in release 1.4's final netlist, and
+the script stops if a driver is missing. A net is tapped only where its
+wires lie on M1 to M4; a net with wires on M5 or above is reached through a
+local net of the same value, or its complement through a spare inverter.
+The ECO record gives every tapped net with its driver and layers.
 Every flop used gives its value on QN, and the gates take it as it is:
 
 =============================  ======================================================  ============
@@ -1238,8 +1258,10 @@ nets are those whose pins change: each net that gains or loses a pin, and
 each new net between spares. Their wires are removed and routed again on M2
 to M4, with M1 for pin access only. Every other net keeps its wires, and M5
 to M9 and the vias V4 to V8 stay as they are, so the masks from M5 up are
-reused. Fill is added again where the new wires leave room, and the views,
-netlist, extraction and GDS are written anew from the changed database. The
+reused. The filler cells stay as they are (the flow adds no metal fill), and
+the views, netlist, extraction and GDS are written anew from the changed
+database. The ECO runs no timing repair and no trim, since either would add
+or resize cells. The
 tile, its GDS and its views are release 1.4's, and the top's LEF is
 unchanged.
 
@@ -1257,3 +1279,38 @@ patched RTL, synthesized as release 1.4's was. The crossings gain one
 qualified crossing, ``sat_hold`` to ``sat_copy``. The ECO's bench is the
 patched top testbench with the runs of the Nassa-DSL Interface
 Specification, section 9.
+
+14.5 Runs and Checks
+--------------------
+
+``make eco1`` applies the patch to a copy of ``rtl/``, ``tb/`` and the test
+cases, synthesizes the patched RTL as the equivalence reference, builds
+release 1.4's top where it is not built, and runs the ECO script, then the
+stock flow's final report, GDS merge and views on the changed database. Its
+sign-off configuration, ``nassa_dsl_eco1``, includes the locked limits of
+the top and judges:
+
+- [frozen] from release 1.4's final database: ports, pins, pin order,
+  outline, placement, base layers and clock tree kept, and M5 to M9 with
+  V4 to V8 unchanged; goals of no cell added, removed, moved or resized.
+  Each exception is listed in the configuration with its reason;
+- equivalence with the synthesized patched RTL, and the crossing
+  ``sat_hold`` to ``sat_copy`` as a qualified crossing, named by the spare
+  instances that hold them;
+- the patched top testbench's runs: all of release 1.4's, with ID's new
+  value, and ``sat_set`` (a saturated site in the workload sets the bit, and
+  a monitor holds every saturated site's delay to the bounds of interface
+  9.2), ``sat_clear`` (a write of 1 clears it), ``sat_meet`` (a clearing
+  write in the cycle before, at and after the event's), ``sat_mask`` (the
+  enable masks ``irq``), ``sat_compute_reset`` (a compute reset alone in each
+  ``clk`` cycle of a status round sets neither bit), ``reset_traffic`` (each
+  reset alone in mid-traffic) and ``first_access`` (an access in the first
+  cycle after each reset ends);
+- coverage and mutants of the patched RTL, as at the top.
+
+On the ECO'd top the project's own checks run as on release 1.4's: every
+chain shifts clean, the used spare flops included; flat timing; clock skew;
+gate arrivals; reset-x; and the hand-off checks, on the ECO'd top's views.
+The tile's database, views and stamps must equal release 1.4's by hash, and
+the ECO'd top's LEF release 1.4's. The record gives the changed nets, the
+layers that changed, and the spare cells used and left.
