@@ -1157,6 +1157,32 @@ routed utilization and timing against release 1.3, and for each unit of the
 top's control region the distance to the nearest spare flop and the
 nearest spare gate in each domain.
 
+13.4 The Tile's Repairs with Spares
+-----------------------------------
+
+With the spares and release 1.3's repairs the tile came out at 62.1 %, and
+its hold repair turned the port buffer of ``site_in_valid`` into a delay
+cell, which left 1.2 ps of setup (runs t12 to t14, record of the spare-cell
+runs). Release 1.4's tile therefore repairs as follows:
+
+- hold repair keeps no slack in hand beyond its 10 ps margin at ends that
+  meet it (no padding against crosstalk, which no limit asks for, as at the
+  top since release 1.3); this took the tile to 61.3 %;
+- hold repair leaves the port buffers as they are, and delays the short
+  branches behind them instead;
+- the stream and reset inputs keep 20 ps more hold in hand, on those
+  branches, for the top: the top's inputs reach them with little delay at
+  FF, and release 1.3's tile kept 23 to 46 ps there, where without the
+  padding it kept 8 to 18 ps and the top needed 2,174 hold buffers;
+- setup repair takes the stream inputs' budget as 20 ps longer than section
+  11 gives: the top's registers, from whose mean arrival its input budgets
+  count, take their clock some 70 ps after the tile's, and the tile's tree
+  with the spare flops is 10 ps shorter than release 1.3's, so the top lost
+  its setup margin at ``site_in_valid`` (0.3 ps, run d18).
+
+These are the repair's own settings; the sign-off constraints are those of
+section 11.
+
 14. ECO 1: Saturation Interrupt
 ===============================
 

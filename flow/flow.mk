@@ -68,11 +68,12 @@ FLOW_ALWAYS:
 TILE_FLOORPLAN_IN := $(TILE_NETLIST) $(TILE_SDC) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/floorplan_tile.py \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_tile.tcl \
   $(FLOW_DIR)/nassa_tile/config.mk
-TILE_PLACE_IN := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/unit_seed.tcl \
-  $(FLOW_DIR)/keep_seed.tcl $(FLOW_DIR)/report_timing.tcl
-TILE_CTS_IN   := $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/nassa_tile/config.mk
+TILE_PLACE_IN := $(FLOW_DIR)/tile_spares.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_stitch.tcl \
+  $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/unit_seed.tcl $(FLOW_DIR)/keep_seed.tcl $(FLOW_DIR)/report_timing.tcl
+TILE_CTS_IN   := $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/nassa_tile/config.mk \
+  $(FLOW_DIR)/repair_args.tcl tools/tools.mk
 TILE_GRT_IN   := $(TILE_SHIFT_SDC) $(FLOW_DIR)/route_setup.tcl $(FLOW_DIR)/route_check.tcl \
-  $(FLOW_DIR)/nassa_tile/config.mk
+  $(FLOW_DIR)/nassa_tile/config.mk $(FLOW_DIR)/repair_args.tcl tools/tools.mk
 TILE_ROUTE_IN := $(FLOW_DIR)/nassa_tile/config.mk
 TILE_FINAL_IN := $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/nassa_tile/config.mk
 TILE_VIEWS_IN := $(TILE_VIEWS_SDC)
@@ -197,7 +198,8 @@ $(TILE_OUT)/abstract/nassa_tile.lef: $(TILE_OUT)/dplace/nassa_tile.odb $(TILE_VI
 TOP_FLOORPLAN_IN := $(TOP_NETLIST) $(TOP_SDC) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/floorplan_top.py \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/top_pdn_trim.tcl \
   $(FLOW_DIR)/nassa_dsl/config.mk
-TOP_PLACE_IN := $(FLOW_DIR)/top_scan_stitch.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/report_timing.tcl
+TOP_PLACE_IN := $(FLOW_DIR)/top_spares.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/top_scan_stitch.tcl \
+  $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/report_timing.tcl
 
 $(TOP_OUT)/stamps/floorplan: FLOW_ALWAYS $(TOP_NETLIST) $(TOP_SDC)
 	@$(call flow_stamp,$@,$(TOP_FLOORPLAN_IN))

@@ -303,6 +303,8 @@ proc clock_trunk_build { } {
       dict set tile_pins $column $side $iterm
     } elseif { [regexp {^gen_col\\?\[([0-9]+)\\?\]\.u_link\.} $name -> column] } {
       dict lappend spine_sinks $column $iterm
+    } elseif { [regexp {^spare_col([0-9]+)_} $name -> column] } {
+      dict lappend spine_sinks $column $iterm
     } elseif { [string match ICG* [[$inst getMaster] getName]] } {
       lappend gate_sinks $iterm
     } else {

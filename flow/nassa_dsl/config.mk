@@ -57,7 +57,7 @@ export POST_PDN_TCL        = $(NASSA_FLOW)/top_pdn_trim.tcl
 # Chains 2N and 2N+1 hold the top's own flops, one clock each.
 export NASSA_SCAN_CLOCKS      = clk fabric_clk
 export NASSA_SCAN_FIRST_CHAIN = 24
-export POST_GLOBAL_PLACE_TCL  = $(NASSA_FLOW)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(NASSA_FLOW)/top_spares.tcl
 export POST_DETAIL_PLACE_TCL  = $(NASSA_FLOW)/report_timing.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1

@@ -50,6 +50,7 @@ export PDN_TCL             = $(NASSA_FLOW)/pdn_tile.tcl
 
 export NASSA_SCAN_CHAINS            = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NASSA_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(NASSA_FLOW)/tile_spares.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(NASSA_FLOW)/keep_seed.tcl
 export POST_RESIZE_TCL              = $(NASSA_FLOW)/report_timing.tcl
 export POST_DETAIL_PLACE_TCL        = $(NASSA_FLOW)/report_timing.tcl
