@@ -43,6 +43,7 @@ TOP_CONSTRAINTS  := $(filter-out %_views.sdc,$(wildcard constraints/nassa_dsl_*.
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 # Layout flow inputs follow the synthesis results
 $(BUILD)/nassa_tile/stamps/floorplan: | $(TILE_NETLIST) $(TILE_SDC)
