@@ -292,6 +292,24 @@ POWER_RUN ?= $(BUILD)/signoff/nassa_dsl
 power-split:
 	$(PYTHON) flow/power_split.py $(POWER_RUN)
 
+# Spare cells of both routed levels: at least 0.5 % of the tile's cells and
+# 2 % of the top's own (specification, section 13.2), and each control-region
+# unit's distance to the nearest spare. A 50 % floor must fail.
+SPARE_DIR := $(BUILD)/spares
+
+.PHONY: spare-report spare-report-fault
+spare-report:
+	$(PYTHON) flow/spare_report.py nassa_tile $(TILE_FINAL)/nassa_tile.def --min-share 0.5 \
+	  --report $(SPARE_DIR)/nassa_tile.txt
+	$(PYTHON) flow/spare_report.py nassa_dsl $(TOP_FINAL)/nassa_dsl.def --min-share 2 \
+	  --report $(SPARE_DIR)/nassa_dsl.txt
+
+spare-report-fault:
+	@if $(PYTHON) flow/spare_report.py nassa_dsl $(TOP_FINAL)/nassa_dsl.def --min-share 50 \
+	    --report $(SPARE_DIR)/nassa_dsl_50.txt > /dev/null; then \
+	  echo "spare-report-fault: a 50 % floor passed"; exit 1; fi
+	@echo "spare-report-fault: a 50 % floor fails, as it must"
+
 # Placed cells and utilization of the top's control region and spine
 region-use: $(TOP_OUT)/final/nassa_dsl.gds
 	NASSA_ODB=$(TOP_OUT)/final/nassa_dsl.odb $(PNR_EXE) -no_init -exit flow/top_region_use.tcl
@@ -629,17 +647,24 @@ front-tile:
 front-top:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
 
-# Both levels from the committed files to GDS, the whole sign-off run of each,
-# then the project's own checks with their fault cases. The tile's run must
-# end before the top's, whose levels check reads it, and before the routed
-# stage balance, which reads its extraction. An open or failed verdict does
-# not stop the own checks, but fails the target at the end.
+# Both levels and ECO 1 from the committed files to GDS, the whole sign-off
+# run of each, then the project's own checks with their fault cases, on
+# release 1.4's layouts and on the ECO'd top. The tile's run must end before
+# the top's and the ECO's, whose levels check reads it, and before the routed
+# stage balance, which reads its extraction; the top's and the ECO's runs go
+# side by side. An open or failed verdict does not stop the own checks, but
+# fails the target at the end. SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml || status=1; \
-	$(MAKE) --no-print-directory final-top views-top || exit 1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_tile.toml || status=1; \
+	$(MAKE) --no-print-directory final-top views-top eco1 || exit 1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl.toml > $(BUILD)/signoff_nassa_dsl.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl_eco1.toml > $(BUILD)/signoff_nassa_dsl_eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(BUILD)/signoff_nassa_dsl.log; \
+	wait $$eco || status=1; cat $(BUILD)/signoff_nassa_dsl_eco1.log; \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
@@ -647,15 +672,17 @@ signoff:
 	  reset-x reset-step reset-step-fault \
 	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault gate-arrivals gate-arrivals-fault \
-	  handoff gate-share region-use power-split \
+	  handoff gate-share region-use power-split spare-report spare-report-fault \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Both syntheses and the tile's front end run first, then three lanes side by
-# side, each in its own make so that no job server reaches the layout flow.
+# Both syntheses and the tile's front end run first, then four lanes side by
+# side, each in its own make so that no job server reaches the layout flow;
+# the fourth applies ECO 1's patch and runs the ECO's front end.
 # The tile's mutants run alone because the sign-off command gives each
 # equivalence proof a fixed CPU time, which one proof overran on the loaded
 # machine. A failed synthesis or placement stops its lane, and every step that
@@ -666,7 +693,8 @@ CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top
 CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
-CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_LANE_4 := eco1-src front-eco1
+CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 
 .PHONY: ci
 ci:
@@ -676,6 +704,7 @@ ci:
 	$(MAKE) --no-print-directory ci-lane-1 & \
 	$(MAKE) --no-print-directory ci-lane-2 & \
 	$(MAKE) --no-print-directory ci-lane-3 & \
+	$(MAKE) --no-print-directory ci-lane-4 & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -738,4 +767,7 @@ help:
 	@echo "ci                     every CI step, counted"
 	@echo "views-tile views-top   LEF and Liberty views of each routed level"
 	@echo "handoff                hand-off files of both routed levels, checked"
-	@echo "signoff                both levels to GDS, sign-off and own checks"
+	@echo "signoff                both levels and ECO 1 to GDS, sign-off and own checks"
+	@echo "eco1                   ECO 1 on release 1.4's top, in metal alone"
+	@echo "eco1-checks            the own checks on the ECO'd top"
+	@echo "spare-report           spare cells of both levels, reach at the top"

@@ -1236,58 +1236,75 @@ read of ID gains bit 1 (0x4E445333).
 14.2 Mapping onto the Spares
 ----------------------------
 
-The logic is written with the nets that the final netlist already has:
-the clock gates' enables of SATURATED's low half, the status bundle's
-holding register and copy; the compute clear's complement; the status
-capture's complement; the copy's reset term; ``capture_q``'s output; the
-fabric reset and its complement; the decodes of words 0, 8 and 9; the
-written-byte-0 qualifier; IRQ_ENABLE's write enable and its complement; the
-read qualifier; bit 1's last read gate; the old ``irq`` gate; and
-``ahb_wdata[1]`` behind its input buffer. Each net is named in the ECO
-script by the instance that drives it in release 1.4's final netlist, and
-the script stops if a driver is missing. A net is tapped only where its
-wires lie on M1 to M4; a net with wires on M5 or above is reached through a
-local net of the same value, or its complement through a spare inverter.
-The ECO record gives every tapped net with its driver and layers.
+The logic is written with nets that release 1.4's final netlist already
+has, each named in the ECO script by the instance that drives it; the
+script stops if a driver is missing. A net is tapped only where its wires
+lie on M1 to M4, since the changed nets are routed anew below M5 (section
+14.3). In release 1.4's top the enables of SATURATED's and of the bundle's
+clock gates, the compute clear, the copy's take and reset terms, the old
+``irq`` gate's output and the scan output of one spare flop reach M5 and
+above, so these stand in:
+
+- the counter's activity: the complement of its gate enable, inverted by a
+  spare;
+- the status capture: its complement (an existing inverter), inverted by a
+  spare;
+- the compute clear: the NAND of copies of the compute reset's and the link
+  reset's complements, the copy of the first taken nearest the cluster
+  among those routed below M5;
+- the copy's take: the request toggle's XOR with the acknowledge, which is
+  the take whenever the copy's reset term is 0;
+- the copy's reset term: the OR of its two inputs, as NOR and inverter;
+- the old ``irq``: the net after its first buffer, the nearest copy routed
+  below M5.
+
 Every flop used gives its value on QN, and the gates take it as it is:
 
 =============================  ======================================================  ============
-Register or output             Gates                                                   Domain
+Register or output             Gates (cluster)                                         Domain
 =============================  ======================================================  ============
-``sat_pending``                NOR2 (held and no capture), OA21 (activity OR held,     ``clk``
-                               AND not cleared)
+``sat_pending``                INV x2 (activity, capture), NOR2 (held and no           ``clk``
+                               capture), NOR2 (neither), NAND2 (the clear), NOR2
+                               (not cleared and not idle); ``u_credits``'s and
+                               ``u_cdc``'s clusters
 ``sat_hold``                   AO22 (the mux on the capture, on QN), INV               ``clk``
-``sat_copy``                   NOR2 (not reset AND held), INV x2 (the take's           ``fabric_clk``
-                               complement, QN), AO22 (the mux)
+                               (``u_cdc``)
+``sat_copy``                   INV (the take's complement), AO22 (the mux on QN),      ``fabric_clk``
+                               NOR2 and INV (the reset term), NOR2 (not reset and
+                               the mux); the event: NOR2 (``u_cdc``'s fabric
+                               cluster)
 ``irq_enable_sat``             INV (``ahb_wdata[1]``'s complement, shared), AO22       ``fabric_clk``
                                (the mux on QN), NOR2 (the reset)
 ``irq_status_sat``             NAND2 and NOR2 (the clearing write), NOR2 (held and     ``fabric_clk``
-                               not cleared), NOR2 (the event), OA21 (event OR held,
-                               AND not in reset)
+                               not cleared), OA21 (event OR held, AND not in reset)
 ``irq``                        INV (the old ``irq``), OAI21 (OR of bit 1's term)       ``fabric_clk``
 read bit 1                     INV x2 (both new registers), AO22 (words 8 and 9),      ``fabric_clk``
                                NOR2 (with word 0), OA21 (into the last read gate)
 =============================  ======================================================  ============
 
-That is 5 flops and 23 gates: 2 flops and 4 gates from the ``clk`` cluster
-of ``u_cdc``, and 3 flops and 19 gates from the ``fabric_clk`` clusters of
-``u_ahb_regs`` and ``u_cdc``, which together hold the 6 NOR2, 6 INV and 2
-OA21 the fabric side needs. Old gates whose output the change takes over
-stay in place, driving the new gate. No cell is added, removed, moved or
-resized; the spares used leave their tie, and their data inputs their tie.
+That is 5 flops and 28 gates, 33 spare cells: the ``sat_pending`` flop and
+5 gates from ``u_credits``'s cluster, the ``sat_hold`` flop and 3 gates
+from ``u_cdc``'s, and 3 flops and 20 gates from the ``fabric_clk`` clusters
+of ``u_cdc`` and ``u_ahb_regs``. Old gates whose output the change takes
+over stay in place, driving the new gate. No cell is added, removed, moved
+or resized; the spares used leave their ties.
 
 14.3 Routing
 ------------
 
 The ECO starts from release 1.4's final database of the top. The changed
 nets are those whose pins change: each net that gains or loses a pin, and
-each new net between spares. Their wires are removed and routed again on M2
-to M4, with M1 for pin access only. Every other net keeps its wires, and M5
-to M9 and the vias V4 to V8 stay as they are, so the masks from M5 up are
-reused. The filler cells stay as they are (the flow adds no metal fill), and
-the views, netlist, extraction and GDS are written anew from the changed
-database. The ECO runs no timing repair and no trim, since either would add
-or resize cells. The
+each new net between spares. Their wires are removed, and the patched
+design is written as DEF. In a scratch session on that DEF every other net
+is made special, with its wires as special wiring, so that the router holds
+it as it stands, and the changed nets alone are routed, on M2 to M4, with M1
+for pin access only. Their routed entries are spliced into the patched DEF,
+whose pins are put in the order of release 1.4's abstract so that the
+database read from it writes the same abstract. M5 to M9 and the vias V4 to
+V8 stay as they are, so the masks from M5 up are reused. The filler cells
+stay as they are (the flow adds no metal fill), and the views, netlist,
+extraction and GDS are written anew from the changed database. The ECO runs
+no timing repair and no trim, since either would add or resize cells. The
 tile, its GDS and its views are release 1.4's, and the top's LEF is
 unchanged.
 

@@ -108,3 +108,64 @@ $(ECO1_FINAL)/nassa_dsl.lef: $(ECO1_FINAL)/nassa_dsl.gds $(TOP_OUT)/stamps/views
 	cp $(ECO1_RESULTS)/nassa_dsl.lef $@
 	cmp -s $@ $(TOP_FINAL)/nassa_dsl.lef && echo "eco1: LEF equal to release 1.4's" || \
 	  { echo "eco1: LEF differs from release 1.4's"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# The project's own checks on the ECO'd top
+# ------------------------------------------------------------------------------
+# A shadow build folder holds the ECO'd top in the places where the checks
+# look for release 1.4's, and links to everything else, so that every check
+# and its fault case runs unchanged on the design that ships. The layouts are
+# never rebuilt from here: the old-file options keep every stage as it is.
+ECO1_SHADOW := $(ECO1_DIR)/shadow
+ECO1_SHADOW_KEEP = $(addprefix -o $(ECO1_SHADOW)/,nassa_dsl/final/nassa_dsl.gds nassa_dsl/final/nassa_dsl.lef \
+  nassa_tile/final/nassa_tile.gds nassa_tile/final/nassa_tile.lef nassa_dsl/eco/nassa_dsl.odb \
+  nassa_dsl/route/nassa_dsl.odb nassa_dsl/stamps/final nassa_dsl/stamps/eco nassa_tile/stamps/final \
+  nassa_tile/route/nassa_tile.odb)
+ECO1_CHECKS := scan-shift-top scan-shift-top-fault flat-timing flat-timing-fault clock-skew clock-skew-fault \
+  gate-arrivals gate-arrivals-fault handoff
+
+.PHONY: eco1-shadow eco1-checks
+eco1-shadow: $(ECO1_FINAL)/nassa_dsl.lef
+	rm -rf $(ECO1_SHADOW)
+	mkdir -p $(ECO1_SHADOW)/nassa_dsl/orfs/results/asap7/nassa_dsl $(ECO1_SHADOW)/nassa_dsl/orfs/reports/asap7
+	ln -s $(abspath $(TILE_OUT)) $(ECO1_SHADOW)/nassa_tile
+	ln -s $(abspath $(BUILD)/models) $(ECO1_SHADOW)/models
+	for part in synth flow stamps eco route floorplan place cts grt; do \
+	  ln -s $(abspath $(TOP_OUT))/$$part $(ECO1_SHADOW)/nassa_dsl/$$part; done
+	ln -s $(abspath $(ECO1_FINAL)) $(ECO1_SHADOW)/nassa_dsl/final
+	ln -s $(abspath $(ECO1_RESULTS)) $(ECO1_SHADOW)/nassa_dsl/orfs/results/asap7/nassa_dsl/base
+	ln -s $(abspath $(ECO1_REPORTS)) $(ECO1_SHADOW)/nassa_dsl/orfs/reports/asap7/nassa_dsl
+
+# reset-x takes the patched RTL and its synthesis, as release 1.4's takes its
+# own; the other checks read the ECO'd layout through the shadow folder.
+eco1-checks: eco1-shadow
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO1_CHECKS) BUILD=$(ECO1_SHADOW) $(ECO1_SHADOW_KEEP) || status=1; \
+	$(MAKE) --no-print-directory reset-x TOP_RTL="$(ECO1_RTL)" TOP_NETLIST=$(ECO1_NETLIST) \
+	  RESET_X_DIR=$(ECO1_DIR)/reset_x || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Front end of the ECO, and its record
+# ------------------------------------------------------------------------------
+.PHONY: front-eco1 eco1-report eco1-report-fault
+front-eco1: $(ECO1_SRC)/design.json
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl_eco1.toml --only lock,design,bench,mutants
+
+# The changed nets with their layers before and after, and the spare cells
+# used and left; a changed net on a held layer fails. Holding M2 must fail.
+ECO1_REPORT_DIR := $(ECO1_DIR)/report
+
+eco1-report: $(ECO1_FINAL)/nassa_dsl.lef
+	@mkdir -p $(ECO1_REPORT_DIR)
+	$(PYTHON) $(FLOW_DIR)/eco1_record.py $(ECO1_FINAL)/changed_nets.txt $(ECO1_FINAL)/nassa_dsl.def \
+	  --report $(ECO1_REPORT_DIR)/nets.txt
+	$(PYTHON) $(FLOW_DIR)/spare_report.py nassa_dsl $(ECO1_FINAL)/nassa_dsl.def --used $(ECO1_FINAL)/eco.rpt \
+	  --report $(ECO1_REPORT_DIR)/spares.txt
+
+eco1-report-fault: $(ECO1_FINAL)/nassa_dsl.lef
+	@mkdir -p $(ECO1_REPORT_DIR)
+	@if $(PYTHON) $(FLOW_DIR)/eco1_record.py $(ECO1_FINAL)/changed_nets.txt $(ECO1_FINAL)/nassa_dsl.def \
+	    --held M2 --report $(ECO1_REPORT_DIR)/nets_m2.txt > /dev/null; then \
+	  echo "eco1-report-fault: holding M2 passed"; exit 1; fi
+	@echo "eco1-report-fault: holding M2 fails, as it must"

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("def_path")
     parser.add_argument("--cells", type=int, help="the level's cells but fill, decap and taps, for the share")
     parser.add_argument("--used", help="ECO record listing the spare cells used")
+    parser.add_argument("--min-share", type=float, help="fail under this share of the level's cells, in %%")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -121,8 +122,17 @@ def main():
         lines.append("")
         lines.append("clusters: " + ", ".join(f"{c} ({domain[c]})" for c in clusters))
 
+    verdict = "PASS"
+    if args.min_share is not None:
+        share = 100 * len(spares) / args.cells
+        if share < args.min_share:
+            verdict = f"FAIL spare share {share:.2f} % under {args.min_share} %"
+        lines.append(f"verdict {verdict}")
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if verdict != "PASS":
+        sys.exit(1)
 
 
 if __name__ == "__main__":
