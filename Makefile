@@ -651,20 +651,24 @@ front-top:
 # run of each, then the project's own checks with their fault cases, on
 # release 1.4's layouts and on the ECO'd top. The tile's run must end before
 # the top's and the ECO's, whose levels check reads it, and before the routed
-# stage balance, which reads its extraction; the top's and the ECO's runs go
-# side by side. An open or failed verdict does not stop the own checks, but
-# fails the target at the end. SIGNOFF_FLAGS=--release runs the release bars.
+# stage balance, which reads its extraction. The preparation of the flat top
+# for the mutants' proofs takes some 22 GB, so the ECO's run starts once the
+# top's has judged its mutants; the own checks run beside the ECO's. An open
+# or failed verdict does not stop the own checks, but fails the target at
+# the end. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOG_TOP := $(BUILD)/signoff_nassa_dsl.log
+SIGNOFF_LOG_ECO := $(BUILD)/signoff_nassa_dsl_eco1.log
 
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_tile.toml || status=1; \
 	$(MAKE) --no-print-directory final-top views-top eco1 || exit 1; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl.toml > $(BUILD)/signoff_nassa_dsl.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl_eco1.toml > $(BUILD)/signoff_nassa_dsl_eco1.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(BUILD)/signoff_nassa_dsl.log; \
-	wait $$eco || status=1; cat $(BUILD)/signoff_nassa_dsl_eco1.log; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl.toml > $(SIGNOFF_LOG_TOP) 2>&1 & top=$$!; \
+	while kill -0 $$top 2> /dev/null && ! grep -q "^[A-Z]* *mutants " $(SIGNOFF_LOG_TOP); do sleep 20; done; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl_eco1.toml > $(SIGNOFF_LOG_ECO) 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(SIGNOFF_LOG_TOP); \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
@@ -675,14 +679,16 @@ signoff:
 	  handoff gate-share region-use power-split spare-report spare-report-fault \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
+	wait $$eco || status=1; cat $(SIGNOFF_LOG_ECO); \
 	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Both syntheses and the tile's front end run first, then four lanes side by
-# side, each in its own make so that no job server reaches the layout flow;
-# the fourth applies ECO 1's patch and runs the ECO's front end.
+# Both syntheses and the tile's front end run first, then three lanes side by
+# side, each in its own make so that no job server reaches the layout flow.
+# ECO 1's front end follows the top's in the same lane, since each prepares
+# the flat top for its mutants' proofs in some 22 GB.
 # The tile's mutants run alone because the sign-off command gives each
 # equivalence proof a fixed CPU time, which one proof overran on the loaded
 # machine. A failed synthesis or placement stops its lane, and every step that
@@ -690,11 +696,10 @@ signoff:
 CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
-CI_LANE_1 := front-top
+CI_LANE_1 := front-top eco1-src front-eco1
 CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
-CI_LANE_4 := eco1-src front-eco1
-CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
+CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci
 ci:
@@ -704,7 +709,6 @@ ci:
 	$(MAKE) --no-print-directory ci-lane-1 & \
 	$(MAKE) --no-print-directory ci-lane-2 & \
 	$(MAKE) --no-print-directory ci-lane-3 & \
-	$(MAKE) --no-print-directory ci-lane-4 & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
