@@ -159,6 +159,7 @@ ECO1_REPORT_DIR := $(ECO1_DIR)/report
 eco1-report: $(ECO1_FINAL)/nassa_dsl.lef
 	@mkdir -p $(ECO1_REPORT_DIR)
 	$(PYTHON) $(FLOW_DIR)/eco1_record.py $(ECO1_FINAL)/changed_nets.txt $(ECO1_FINAL)/nassa_dsl.def \
+	  --start $(TOP_FINAL)/nassa_dsl.def \
 	  --report $(ECO1_REPORT_DIR)/nets.txt
 	$(PYTHON) $(FLOW_DIR)/spare_report.py nassa_dsl $(ECO1_FINAL)/nassa_dsl.def --used $(ECO1_FINAL)/eco.rpt \
 	  --report $(ECO1_REPORT_DIR)/spares.txt
@@ -166,6 +167,7 @@ eco1-report: $(ECO1_FINAL)/nassa_dsl.lef
 eco1-report-fault: $(ECO1_FINAL)/nassa_dsl.lef
 	@mkdir -p $(ECO1_REPORT_DIR)
 	@if $(PYTHON) $(FLOW_DIR)/eco1_record.py $(ECO1_FINAL)/changed_nets.txt $(ECO1_FINAL)/nassa_dsl.def \
+	    --start $(TOP_FINAL)/nassa_dsl.def \
 	    --held M2 --report $(ECO1_REPORT_DIR)/nets_m2.txt > /dev/null; then \
 	  echo "eco1-report-fault: holding M2 passed"; exit 1; fi
 	@echo "eco1-report-fault: holding M2 fails, as it must"

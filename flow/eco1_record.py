@@ -3,9 +3,10 @@
 # eco1_record.py : nets and layers that ECO 1 changed
 # ==============================================================================
 """Lists each net that ECO 1 changed with its layers in release 1.4 and in
-the ECO'd top, and the layers that changed in all. Fails if a changed net
-has wire on a held layer (M5 and above, with the vias V4 and above), or if a
-changed net has no wire in the ECO'd top."""
+the ECO'd top, and the layers that changed in all, and compares every other
+net's entry in the two DEFs. Fails if a changed net has wire on a held layer
+(M5 and above, with the vias V4 and above), if a changed net has no wire in
+the ECO'd top, or if any other net's entry differs."""
 
 import argparse
 import re
@@ -36,10 +37,33 @@ def net_layers(def_path, names):
     return layers
 
 
+def net_entries(def_path):
+    """Each net's DEF entry as text, without line breaks."""
+    entries = {}
+    inside = False
+    current = None
+    for line in Path(def_path).read_text().splitlines():
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            current = match.group(1).replace("\\", "")
+            entries[current] = []
+        if current is not None:
+            entries[current].append(line.strip())
+    return {name: " ".join(text) for name, text in entries.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("changed", help="changed nets with their release layers, from the ECO's map session")
     parser.add_argument("def_path", help="the ECO'd top's final DEF")
+    parser.add_argument("--start", required=True, help="release 1.4's final DEF")
     parser.add_argument("--held", nargs="+", default=HELD, help="layers that must not change")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -67,6 +91,13 @@ def main():
         held = after[name] & set(args.held)
         if held:
             problems.append(f"{name} on {','.join(sorted(held))}")
+    start = net_entries(args.start)
+    final = net_entries(args.def_path)
+    others = [name for name in start if name not in before]
+    moved = [name for name in others if final.get(name) != start[name]]
+    lines.append(f"other nets: {len(others)}, {len(moved)} with an entry that differs")
+    if moved:
+        problems.append(f"{len(moved)} other nets differ, such as {moved[0]}")
     lines.append("layers and vias of the changed nets: " + ",".join(sorted(changed_layers, key=lambda l: (l[0], int(l[1:])))))
     lines.append("held layers: " + ",".join(args.held))
     lines.append("verdict " + ("PASS" if not problems else "FAIL " + "; ".join(problems[:5])))
