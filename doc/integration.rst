@@ -425,3 +425,166 @@ way. That is 17.3 ps at SS and 9.1 ps at FF on the tile's ``clk``, and
 way in both checks and the inputs the stricter way. The hand-off files keep
 the sign-off command's timing, so a chip team that splits a path between the
 macro's budget and its own should allow for that spread.
+
+10. Known Weaknesses
+====================
+
+This section holds every weakness that the project's README listed up to
+release 1.3, with those that the records of that release's runs add. None
+of release 1.3's fails a check. Release 1.4's weaknesses are added by its
+record.
+
+10.1 Timing, Clocks and Power
+-----------------------------
+
+- The top's setup margin is thin, +8.7 ps at SS by the tiles' views (run
+  d15), on the stream inputs into the tiles. Their hold and setup windows
+  are both narrow because the tile's input-to-ready paths use most of the
+  period.
+- The tiles' views count the port budgets from the top's own registers and
+  flat timing counts them from all registers, so the top's registers are
+  aimed between the two references (run d14).
+- The trim allows 9 ps at SS and 7 ps at FF for what the global-route wires
+  misjudge against extraction. This is a measured correction (runs b4 to
+  b8), and a new floorplan or tree may need it measured anew.
+- Hold repair no longer pads ends that meet its margin against crosstalk,
+  and no check of the project or of the sign-off command analyses
+  crosstalk. The output ports that lost about 1,970 such buffers meet hold
+  by 33.6 ps in flat timing (run d14).
+- The ECO stage trims the gates' delay cells on extracted wires, repairs
+  hold to 13 ps and keeps setup to 11 ps on its own extraction. Sign-off
+  reads hold up to 1.7 ps and setup up to 6 ps worse than that extraction.
+  In release 1.3 the stage added 86 buffers, resized 31 cells and rerouted
+  241 nets with no router violation (run d14).
+- Flat timing reads the top's hold 2.4 ps worse than the top's own report,
+  +8.5 against +10.9 ps on ``site_in_valid[0]`` into tile 0 at FF (run
+  d15). It counts the port budgets from the mean clock arrival of every
+  register that the timer sees, tile registers included.
+- Flat timing gives every tile copy the same SPEF and treats coupling as
+  ground.
+- The sign-off command times each output half the reference register's
+  early-to-late spread more leniently than the mean clock arrival that the
+  budgets name, and each input that much more strictly, because of the way
+  OpenSTA applies a reference pin (17.3 ps at SS on the tile's clock in
+  release 1.1). The hand-off SDC of each mode and corner reproduces the
+  sign-off timing of that corner to 0.00 ps and so keeps that offset
+  (sections 7 and 9).
+- The fabric clock's plain registers now arrive with its gated ones, 182 ps
+  at SS against 105 ps before (run d14). Section 2 gives the insertion
+  delays that the chip's tree should match.
+- The gates' delay cells cost more power than the plan derived, 44 cells in
+  front of the 22 gates against about 15. The top's own power therefore fell
+  from 2.525 to 2.466 mW rather than to the 2.44 mW expected (run d14,
+  Design Specification, section 9.2).
+
+10.2 Verification
+-----------------
+
+- The top's mutants pass at the limit, 26 of 30 (86.7 % against 85 %) and
+  17 of 20 control mutants (run d15). The sign-off command does not try its
+  proofs on the flat top (Design Specification, section 12.2).
+- Of the top's seven surviving mutants, ``make survivor-proofs`` proves 0,
+  1 and 6, the last under its interface rule. Mutants 10, 94, 102 and 108
+  rest on reading the RTL or the netlist's structure (Design Specification,
+  section 12.2). Mutant 102 survives because gate C9 closes in the state
+  where it would have spoiled a held value, as the Design Review expected
+  in finding G4.
+- The tile's mutants reach 26 of 30 only because the sign-off command proves
+  mutant 21 equivalent within its fixed 20 s of CPU. One CI run overran that
+  time on a loaded machine, and patience does not lengthen it, so CI runs
+  the tile's front end alone (tool notes, section 5).
+- The reset-stepping test starts from random two-state register values, not
+  unknowns, and steps the RTL only, in 273 runs a seed at two seeds. Three
+  reset bugs tried in the crossing logic pass it, since none changes a port
+  with minimum-length resets in zero-delay simulation (Design Specification,
+  section 12.1).
+- The module proofs start both copies with every register at 0 and read the
+  RTL, so a difference that would show only from other power-up values is
+  not covered (Design Specification, section 12.2).
+- The proofs of the gated modules use a behavioural model of the ICG cell,
+  since the formal front end cannot read the kit's model, and hold
+  ``scan_en`` at 0 (Design Specification, section 12.3).
+
+10.3 Layout and Decks
+---------------------
+
+- The DRC deck runs on the windows that the sign-off command samples, 36 of
+  the tile's 121 and 286 of the top's 1,430. In release 1.3 the decks ran
+  258 rules on those windows (runs t11 and d15).
+- Antenna rules are not checked, because ASAP7 has none, and the antenna
+  check stands as not applicable in runs t11 and d15. LVS traces metal and
+  vias to cell pins without extracting devices, because the kit has no deck
+  (release 1.2, runs t10 and d13).
+- Tile utilization is 61.6 % against 62 %, within 38 um2 of cells (run
+  t11).
+- The final global route of each level leaves a few tracks of overflow,
+  which detailed routing clears with no violation. The run table gives 2
+  tracks at the tile (run t11) and 4 at the top (run d13), and no figure
+  for the top's runs d14 and d15.
+
+10.4 Flow and Records
+---------------------
+
+- The RTL was frozen at commit ea47412 and has changed since only for
+  release 1.2's clock gates (Design Review, findings G1 to G7 and the
+  finding that the top had no gate) and for the sign-off ``rtl`` check's
+  failure on the gated queue entries. Every change under ``rtl/`` names in
+  its commit message the report, review finding or failing test that calls
+  for it.
+- ``make signoff`` at commit f434028 does not run ``make gate-arrivals``.
+  That check was run by hand on run d14 and on the clean clone's layout of
+  release 1.3, and ``make signoff`` runs it from commit 6012c46 on.
+- Run d14's record run, whose figures release 1.3 holds for the ``record``
+  check, left out the bench, coverage, mutants and decks. The release runs
+  t11 and d15 and ``make signoff`` ran them.
+- CI of release 1.3 was run alone on the machine and passed 24 steps in
+  1,161 s. Its steps were not timed one by one (tool notes, section 5).
+- The tile's synthesis input stamp hashes the tool make include with the
+  tile's sources. That include now names the placer's repair options for
+  the top, so release 1.3's clean clone synthesized the tile again, to the
+  same netlist, and its GDS differs from release 1.2's in time stamps only
+  (run t11).
+- Release 1.1's count of 1,954 hold buffers comes from its layout rebuilt
+  from commit c7e4972 (run r11b), which was not signed off.
+- At release 1.2's commit 13be4cc the recorded sign-off figures are still
+  release 1.1's, so ``make signoff`` there fails the top's ``record`` check
+  alone (run d13). Release 1.2's figures are in commit 7d490a7.
+- Releases 1.0 and 1.1 are not signed off at the top. In both the top's
+  release run fails on its mutants alone, 25 of 30 against 85 %, and
+  ``make signoff`` gives SIGNOFF OPEN (runs d09 and d11).
+
+10.5 Release 1.4 and ECO 1
+--------------------------
+
+- ECO 1's setup at SS in mode func is 2.51 ps below release 1.4's (+9.60
+  against +12.12 ps), over the 2 ps asked, while every other mode and
+  corner and every hold figure lies within 0.01 ps. No path changed: the
+  sign-off constraints count the input budgets from the register nearest
+  the mean clock arrival, and the ECO moved that mean by 0.005 ps, enough
+  to pass the reference to a register whose clock arrives 2.5 ps later
+  (run e7). On release 1.4's earlier top d18 the same ECO left it in place
+  (run e6). It stands as a pending row of the project's own.
+- Every gate of the top's ``clk`` lies within 13.5 ps of the control
+  region's plain registers at SS and 8.8 ps at FF (limit 15 ps), against
+  8.3 and 7.0 ps in release 1.3; why the offsets grew with the spares was
+  not traced (run d19).
+- The tile's repair takes its stream inputs 20 ps tighter for setup and
+  keeps 20 ps more hold there than its constraints ask (Design
+  Specification, section 13.4). Both figures were set from runs t17 to t19,
+  not derived; a new tile floorplan or tree may need them set anew.
+- ECO 1's map names release 1.4's nets by the instances that drive them,
+  some made by the layout flow's repairs. It stops if one is missing or if
+  a tapped net reaches M5, so a rebuilt release 1.4 needs the map checked
+  again.
+- The ECO's routing session holds every other net as special wiring read
+  from DEF, and the changed database is read from the spliced DEF with its
+  pins put in the abstract's order. A database attribute that DEF does not
+  carry is not kept; none that the flow's final steps read was found
+  missing, but the database was not compared field by field.
+- The ECO's bench measured the saturation interrupt's delay from 12 clk and
+  6 ``fabric_clk`` edges to 20 clk and 10 ``fabric_clk`` edges. A copy of
+  the RTL with the event three or four ``fabric_clk`` cycles late passes
+  every run, since its delays still meet the bound, and the wrap of
+  SATURATED at 2^32 is not run.
+- The tile's spare clusters stand on a fixed grid; their distance to each
+  of the tile's units was not measured.
