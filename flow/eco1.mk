@@ -12,7 +12,8 @@ ECO1_PATCHES  := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_SYNTH    := $(ECO1_DIR)/synth
 ECO1_NETLIST  := $(ECO1_SYNTH)/nassa_dsl.v
 ECO1_FINAL    := $(ECO1_DIR)/final
-ECO1_RTL       = $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
+ECO1_BASE_RTL := $(call json_files,$(TOP_DESIGN))
+ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(ECO1_BASE_RTL))
 ECO1_VARIANT  := eco1
 ECO1_RESULTS   = $(BUILD)/nassa_dsl/orfs/results/asap7/nassa_dsl/$(ECO1_VARIANT)
 ECO1_REPORTS   = $(BUILD)/nassa_dsl/orfs/reports/asap7/nassa_dsl/$(ECO1_VARIANT)
@@ -31,7 +32,7 @@ eco1-views: $(ECO1_FINAL)/nassa_dsl.lef
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
-ECO1_COPIED := $(sort $(TOP_RTL) $(wildcard tb/*.sv) design.json)
+ECO1_COPIED := $(sort $(ECO1_BASE_RTL) $(wildcard tb/*.sv) design.json)
 
 $(ECO1_DIR)/src.sha256: FORCE
 	$(call content_stamp,$@,$(ECO1_PATCHES) $(ECO1_COPIED) $(FLOW_DIR)/eco1_design.py,)
@@ -47,7 +48,7 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/src.sha256
 # Equivalence reference: the patched RTL, synthesized as release 1.4's top
 # ------------------------------------------------------------------------------
 $(ECO1_SYNTH)/inputs.sha256: FORCE | $(ECO1_SRC)/design.json
-	$(call content_stamp,$@,$(ECO1_PATCHES) $(TOP_CONSTRAINTS) $(SYNTH_TCL) tools/tools.mk,$(TOP_VTS) $(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(ECO1_RTL) $(TOP_CONSTRAINTS) $(SYNTH_TCL) tools/tools.mk,$(TOP_VTS) $(TOOL_VERSIONS))
 
 $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha256 $(ECO1_SRC)/design.json $(TOP_SDC)
 	@echo "synthesis: nassa_dsl with ECO 1, tile as a black box"
