@@ -172,3 +172,9 @@ eco1-report-fault: $(ECO1_FINAL)/nassa_dsl.lef
 	    --held M2 --report $(ECO1_REPORT_DIR)/nets_m2.txt > /dev/null; then \
 	  echo "eco1-report-fault: holding M2 passed"; exit 1; fi
 	@echo "eco1-report-fault: holding M2 fails, as it must"
+
+# The layout picture of the design that ships, the ECO'd top
+.PHONY: pictures-eco1
+pictures-eco1: $(ECO1_FINAL)/nassa_dsl.gds $(FLOW_DIR)/gds_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/gds_picture.py $< $(IMAGE_DIR)/nassa_dsl_routed.png --width 1600 --top-metal M7
