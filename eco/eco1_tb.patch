@@ -439,7 +439,7 @@
      fabric_step();
      ahb_run(accesses, answers);
      for (int i = 0; i < 5; i++) begin
-@@ -1656,6 +2032,711 @@
+@@ -1656,6 +2032,714 @@
    endtask
  
    // =========================================================================
@@ -1041,8 +1041,11 @@
 +      expect_read(IRQ_STATUS_ADDR, 32'h3, what);
 +      expect_write(LATTICE_ADDR, 32'h0707_0703, 1'b0, what);
 +
-+      first = '{read_access(IRQ_STATUS_ADDR), write_access(IRQ_ENABLE_ADDR, 32'h2),
-+                write_access(LATTICE_ADDR, written)};
++      // Set element by element, because Verilator 5.046 takes only element 0
++      // of an array pattern of function calls and leaves the others idle.
++      first[0] = read_access(IRQ_STATUS_ADDR);
++      first[1] = write_access(IRQ_ENABLE_ADDR, 32'h2);
++      first[2] = write_access(LATTICE_ADDR, written);
 +      for (int i = 0; i < 3; i++) accesses.push_back(first[(round + i) % 3]);
 +      accesses.push_back(read_access(IRQ_ENABLE_ADDR));
 +      accesses.push_back(read_access(IRQ_STATUS_ADDR));
@@ -1151,7 +1154,7 @@
    // Main
    // =========================================================================
  
-@@ -1690,6 +2771,8 @@
+@@ -1690,6 +2774,8 @@
          "both_resets":    test_both_resets();
          "config_race":    test_config_race(12);
          "backpressure":   test_backpressure();
