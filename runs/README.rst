@@ -412,6 +412,78 @@ give the figure.
      - 644.5 x 219.2 um die
      - `r1_3_release.rst`_
 
+   * - t12 to t18
+     - tile
+     - 11a5db7 (settings of the commits before)
+     - spare cells placed; the repairs that fit them (see the record)
+     - see record
+     - -
+     - see record
+     - -
+     - not run
+     - 61.3 to 62.2 % of 9,824 um2
+     - `t12_spares.rst`_
+
+   * - d16 to d18
+     - top
+     - 11a5db7 (settings of the commits before)
+     - the top's 15 clusters on tiles t14, t17 and t18 (see the record)
+     - +1.7, -28.0, +0.3
+     - -
+     - +6.6, +12.0, +6.3
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `t12_spares.rst`_
+
+   * - t19
+     - tile
+     - 11a5db7
+     - release 1.4's tile with its 12 clusters; record run
+     - +31.1
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 61.5 % of 9,824 um2
+     - `t12_spares.rst`_
+
+   * - d19
+     - top
+     - 11a5db7
+     - release 1.4's top with its 15 clusters; record run
+     - +12.1
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `t12_spares.rst`_
+
+   * - e1 to e6
+     - top
+     - ffa773a (settings of the commits before)
+     - attempts at ECO 1's routing (see the record)
+     - see record
+     - -
+     - see record
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `e1_eco1.rst`_
+
+   * - e7
+     - top
+     - 1e75cd2
+     - ECO 1 on run d19's top; record run, all but coverage, mutants and decks
+     - +9.6
+     - 0
+     - +9.1
+     - -
+     - not run
+     - 644.5 x 219.2 um die
+     - `e1_eco1.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -431,3 +503,5 @@ give the figure.
 .. _r1_2_release.rst: r1_2_release.rst
 .. _d14_balance.rst: d14_balance.rst
 .. _r1_3_release.rst: r1_3_release.rst
+.. _t12_spares.rst: t12_spares.rst
+.. _e1_eco1.rst: e1_eco1.rst

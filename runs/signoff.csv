@@ -1,31 +1,46 @@
 name,figure,value
 nassa_dsl,bench_site_interval_cycles,108
 nassa_dsl,bench_sites_per_us,124.98
-nassa_dsl,cell_area_um2,1490.72
+nassa_dsl,cell_area_um2,1526.48
 nassa_dsl,core_area_um2,140962
 nassa_dsl,die_area_um2,141310
 nassa_dsl,excepted_endpoints,856
 nassa_dsl,exceptions,8
-nassa_dsl,hold_slack_ns,0.010894
+nassa_dsl,hold_slack_ns,0.009132
 nassa_dsl,max_delays_ns,0.889
 nassa_dsl,period_ns,0.889
-nassa_dsl,power_mw,174.609
-nassa_dsl,setup_slack_ns,0.00866
+nassa_dsl,power_mw,177.155
+nassa_dsl,setup_slack_ns,0.012118
 nassa_dsl,synth_cells,5619
-nassa_dsl,timed_endpoints,12118
-nassa_dsl,wire_length_um,95994.4
+nassa_dsl,timed_endpoints,12178
+nassa_dsl,wire_length_um,96016
+nassa_dsl_eco1,bench_site_interval_cycles,108
+nassa_dsl_eco1,bench_sites_per_us,124.98
+nassa_dsl_eco1,cell_area_um2,1526.48
+nassa_dsl_eco1,core_area_um2,140962
+nassa_dsl_eco1,die_area_um2,141310
+nassa_dsl_eco1,excepted_endpoints,860
+nassa_dsl_eco1,exceptions,8
+nassa_dsl_eco1,hold_slack_ns,0.009132
+nassa_dsl_eco1,max_delays_ns,0.889
+nassa_dsl_eco1,period_ns,0.889
+nassa_dsl_eco1,power_mw,177.156
+nassa_dsl_eco1,setup_slack_ns,0.009603
+nassa_dsl_eco1,synth_cells,5632
+nassa_dsl_eco1,timed_endpoints,12188
+nassa_dsl_eco1,wire_length_um,96358.4
 nassa_tile,bench_latency_cycles,127
 nassa_tile,bench_latency_spread_cycles,0
 nassa_tile,bench_site_interval_cycles,108
-nassa_tile,cell_area_um2,6013.58
+nassa_tile,cell_area_um2,6005.34
 nassa_tile,core_area_um2,9823.89
 nassa_tile,die_area_um2,10391.2
 nassa_tile,excepted_endpoints,0
 nassa_tile,exceptions,2
-nassa_tile,hold_slack_ns,0.008718
+nassa_tile,hold_slack_ns,0.007805
 nassa_tile,period_ns,0.889
-nassa_tile,power_mw,14.3453
-nassa_tile,setup_slack_ns,0.020175
+nassa_tile,power_mw,14.5541
+nassa_tile,setup_slack_ns,0.03106
 nassa_tile,synth_cells,30576
-nassa_tile,timed_endpoints,29202
-nassa_tile,wire_length_um,311813
+nassa_tile,timed_endpoints,29250
+nassa_tile,wire_length_um,315411
