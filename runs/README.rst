@@ -484,6 +484,42 @@ give the figure.
      - 644.5 x 219.2 um die
      - `e1_eco1.rst`_
 
+   * - t20
+     - tile
+     - 40c905e
+     - SIGNOFF PASS (make signoff with the release bars, release 1.4)
+     - +31.1
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 61.5 % of 9,824 um2
+     - `r1_4_release.rst`_
+
+   * - d20
+     - top
+     - 40c905e
+     - SIGNOFF PASS (make signoff with the release bars, release 1.4)
+     - +12.1
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_4_release.rst`_
+
+   * - e8
+     - top with ECO 1
+     - 40c905e
+     - release run of ECO 1 in make signoff (see the record)
+     - +9.6
+     - 0
+     - +9.1
+     - -
+     - see record
+     - 644.5 x 219.2 um die
+     - `r1_4_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -505,3 +541,4 @@ give the figure.
 .. _r1_3_release.rst: r1_3_release.rst
 .. _t12_spares.rst: t12_spares.rst
 .. _e1_eco1.rst: e1_eco1.rst
+.. _r1_4_release.rst: r1_4_release.rst

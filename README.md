@@ -14,7 +14,8 @@ and a saturation interrupt added to the top in metal alone.
 ## Targets and results
 
 The figures come from the layouts of release 1.4 (tile run t19, top run
-d19) and ECO 1 on that top (run e7), at the release commit: the sign-off
+d19) and ECO 1 on that top (run e7), equal by hash to the release runs'
+layouts (t20, d20, e8) at commit 40c905e: the sign-off
 command's runs and the project's own checks in `make signoff`. The records
 are listed in [runs/README.rst](runs/README.rst). The sign-off command
 times the top against the tile's Liberty views; `make flat-timing` times
@@ -45,27 +46,32 @@ both levels as one design.
 
 ## State
 
-**Release 1.4 with ECO 1, the commit that adds this README: its release
-runs are in progress, and this section gives their verdicts once they end.** The figures above come
-from the record runs of the three configurations in the working checkout
-at the same layouts (tile run t19, top run d19, ECO 1 run e7), whose
-figures the commit holds for the `record` check. There the top passed
-every check but `levels`, which read a tile run that had failed its mutants
-beside the other runs (25 of 30); ECO 1's run left out coverage, mutants
-and the decks, and a later run passed coverage and mutants.
+**Release 1.4 with ECO 1 is commit 40c905e.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the lock, gave
+SIGNOFF PASS with `--release` at the tile (run t20, 28 passed) and at the
+top (run d20, 30 passed, its `levels` and `record` checks passing). ECO 1's
+release run (e8) and the own checks were still running when this README
+was written; [runs/r1_4_release.rst](runs/r1_4_release.rst) gives their
+outcome. The clean clone's layouts equal the record runs' (t19, d19, e7) by
+hash.
 
-Open: ECO 1's setup at SS in mode func is 2.51 ps below release 1.4's
-against the 2 ps asked. No path changed; the sign-off constraints' input
-budgets count from the register nearest the mean clock arrival, which the
-ECO moved by 0.005 ps, passing the reference to a register 2.5 ps later
-([signoff/pending](signoff/pending), [runs/e1_eco1.rst](runs/e1_eco1.rst)).
+Open, in [signoff/pending](signoff/pending):
+
+- ECO 1's setup at SS in mode func is 2.51 ps below release 1.4's against
+  the 2 ps asked. No path changed; the sign-off constraints' input budgets
+  count from the register nearest the mean clock arrival, which the ECO
+  moved by 0.005 ps, passing the reference to a register 2.5 ps later
+  ([runs/e1_eco1.rst](runs/e1_eco1.rst)).
+- A tool row for the tile's mutants: mutant 21 is equivalent, but its proof
+  did not end within the command's fixed CPU time in runs t19 and t20a
+  (25 of 30); it ended in t20, where nothing failed under the row.
 
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
 
 ## Releases
 
-- Release 1.4 with ECO 1: the commit that adds this README; its release runs are in progress.
+- Release 1.4 with ECO 1: commit 40c905e ([runs/r1_4_release.rst](runs/r1_4_release.rst)).
 - Release 1.3: commit f434028, SIGNOFF PASS at both levels ([runs/r1_3_release.rst](runs/r1_3_release.rst)).
 - Release 1.2: commit 13be4cc, SIGNOFF PASS at both levels, its recorded figures in 7d490a7 ([runs/r1_2_release.rst](runs/r1_2_release.rst)).
 - Release 1.1: commit c7e4972, tile SIGNOFF PASS, top failing its release run on its mutants alone ([runs/r1_1_release.rst](runs/r1_1_release.rst)).
