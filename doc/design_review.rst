@@ -345,9 +345,11 @@ gives its disposition.
        0 there, and ``capture_q`` is 0 from the second such cycle; after the
        reset the first capture writes ``sat_hold`` before any copy is taken.
        Specification 14.1 and interface 9.3 now say so.
-     - ``eco1 test=sat_compute_reset`` (a saturated sweep, the bit cleared,
-       then the compute reset in each ``clk`` cycle of a status round;
-       both bits read during and after); mutants at the ECO's level
+     - ``eco1 test=sat_resets``, its part sat_compute_reset (a saturated
+       sweep, the bit cleared, then the compute reset stepped over the
+       ``clk`` cycles of a status round, both bits read during and after);
+       it fails on a copy of the RTL that copies a stale ``sat_hold`` in
+       the reset (run record e1 to e7); mutants at the ECO's level (run e8)
    * - E2
      - Rerouting every changed net on M2 to M4 would remove the M5 to M7
        segments and V4 vias of tapped nets and change old sinks' timing.
@@ -366,9 +368,10 @@ gives its disposition.
      - The patched bench has the runs of specification 14.5; the meet run
        measures the event's cycle and writes in the cycles before, at and
        after it; a monitor checks the delay bound of every saturated site.
-     - ``eco1 test=sat_set``, ``sat_clear``, ``sat_meet``, ``sat_mask``,
-       ``sat_compute_reset``, ``reset_traffic`` (each reset alone) and
-       ``first_access`` (each reset)
+     - ``eco1 test=sat`` (parts sat_set with the delay monitor, sat_clear,
+       sat_meet, sat_mask) and ``eco1 test=sat_resets`` (parts
+       sat_compute_reset, reset_traffic and first_access, each reset
+       alone); the sign-off command allows twelve runs to a bench
    * - E4
      - Equivalence cannot match the five spare flops that the ECO uses by
        name, and a register written inside the bundle's gated group would
@@ -409,8 +412,9 @@ gives its disposition.
      - moderate
      - Interface 7.5 says so (the compute reset clears the sweep-done
        register and its pending bit).
-     - ``eco1 test=sat_compute_reset`` reads both bits around a compute
-       reset of a busy engine
+     - ``eco1 test=sat_resets``, which reads both bits around a compute
+       reset of a busy engine and fails on a copy that raises sweep-done
+       there
    * - E9
      - The event was defined by a count that increased, which fails at the
        wrap and after a reset copy; the first cycle of a compute reset and
@@ -418,7 +422,7 @@ gives its disposition.
      - minor
      - Interface 9.2 defines the event by sites counted since the previous
        capture; 9.3 gives the first cycle and both resets.
-     - ``eco1 test=sat_compute_reset`` and ``reset_traffic``
+     - ``eco1 test=sat_resets``
    * - E10
      - Section 9.1 gave 228 and 1,539; gate share with spare flops was not
        given.

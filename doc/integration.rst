@@ -588,3 +588,12 @@ record.
   SATURATED at 2^32 is not run.
 - The tile's spare clusters stand on a fixed grid; their distance to each
   of the tile's units was not measured.
+- The tile's mutants pass by one: mutant 21 is equivalent, but the sign-off
+  command's proof of it ran out of its fixed CPU time in the record run t19
+  and in the release attempt t20a, leaving 25 of 30, and ended in time in
+  the release run t20. A tool row in the pending list stands for the
+  failure; the tile's bench and RTL are locked.
+- ECO 1's bench has two runs for the seven cases asked, since the sign-off
+  command allows twelve to a bench; each case is a part of its run with its
+  own start line and error count.
+
