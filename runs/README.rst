@@ -511,12 +511,12 @@ give the figure.
    * - e8
      - top with ECO 1
      - 40c905e
-     - release run of ECO 1 in make signoff (see the record)
+     - SIGNOFF PASS (make signoff with the release bars, release 1.4 with ECO 1)
      - +9.6
      - 0
      - +9.1
      - -
-     - see record
+     - 0
      - 644.5 x 219.2 um die
      - `r1_4_release.rst`_
 

@@ -21,17 +21,28 @@ at the tile (run t20), the top (run d20) and ECO 1 (run e8), the ECO's run
 starting once the top's had judged its mutants, and then every own check
 with its fault case on release 1.4 and on the ECO'd top.
 
-The tile's run t20 gave SIGNOFF PASS with 28 checks passed, and the top's
-run d20 SIGNOFF PASS with 30 passed, its ``levels`` check reading t20 and its
-``record`` check passing against the commit's figures. ECO 1's run e8 and
-the own checks were still running when this record was first written; a
-later commit gives their outcome.
+It took 8,452 s (141 minutes) and exited 0: SIGNOFF PASS with ``--release``
+at the tile (run t20, 28 passed), the top (run d20, 30 passed, its
+``levels`` check reading t20) and ECO 1 (run e8, 31 passed: frozen 17 of
+17, equivalence with the patched RTL's synthesis, the ECO's bench of twelve
+runs, coverage and mutants of the patched RTL), each ``record`` check
+passing against the commit's own figures. Every own check passed and every
+fault case failed as it must: on release 1.4, the floorplan and routed-tile
+checks (routed utilization 61.5 %), SLVT share (13.9 % of 447,640 cells),
+stage balance on the placed and routed tile, latency on the routed netlist
+(127 cycles, spread 0), scan shift of both levels, four-state reset, reset
+stepping (273 runs a seed at two seeds), the survivors' and the gates'
+module proofs (12 of 12), flat timing, clock skew, gate arrivals (890 hold
+buffers, ``fabric_clk`` spread 10.9 ps), the hand-off, gate share and the
+spare report; on the ECO'd top, scan shift, flat timing, clock skew, gate
+arrivals, the hand-off of the ECO'd views and reset-x on the patched RTL
+and its synthesis, and the ECO report (63 changed nets on M1 to M4, the
+other nets' entries equal to release 1.4's, 222 spare cells left).
 
 1. Verdicts
 ===========
 
-Each check's status in the three release runs (``not run`` where the
-run had not ended):
+Each check's status in the three release runs:
 
 .. list-table::
    :header-rows: 1
@@ -44,139 +55,139 @@ run had not ended):
    * - ``lock``
      - pass
      - pass
-     - not run
+     - pass
    * - ``design``
      - pass
      - pass
-     - not run
+     - pass
    * - ``bench``
      - pass
      - pass
-     - not run
+     - pass
    * - ``coverage``
      - pass
      - pass
-     - not run
+     - pass
    * - ``mutants``
      - pass
      - pass
-     - not run
+     - pass
    * - ``gatesim``
      - pass
      - pass
-     - not run
+     - pass
    * - ``size``
      - pass
      - pass
-     - not run
+     - pass
    * - ``equiv``
      - pass
      - pass
-     - not run
+     - pass
    * - ``rtl``
      - pass
      - pass
-     - not run
+     - pass
    * - ``structure``
      - pass
      - pass
-     - not run
+     - pass
    * - ``crossings``
      - pass
      - pass
-     - not run
+     - pass
    * - ``frozen``
      - n/a
      - n/a
-     - not run
+     - pass
    * - ``placement``
      - pass
      - pass
-     - not run
+     - pass
    * - ``macros``
      - n/a
      - pass
-     - not run
+     - pass
    * - ``grid``
      - pass
      - pass
-     - not run
+     - pass
    * - ``routing``
      - pass
      - pass
-     - not run
+     - pass
    * - ``antenna``
      - n/a
      - n/a
-     - not run
+     - n/a
    * - ``power``
      - pass
      - pass
-     - not run
+     - pass
    * - ``ir``
      - pass
      - pass
-     - not run
+     - pass
    * - ``drc``
      - pass
      - pass
-     - not run
+     - pass
    * - ``lvs``
      - pass
      - pass
-     - not run
+     - pass
    * - ``corners``
      - pass
      - pass
-     - not run
+     - pass
    * - ``parasitics``
      - pass
      - pass
-     - not run
+     - pass
    * - ``slack``
      - pass
      - pass
-     - not run
+     - pass
    * - ``clocks``
      - pass
      - pass
-     - not run
+     - pass
    * - ``electrical``
      - pass
      - pass
-     - not run
+     - pass
    * - ``sdc``
      - pass
      - pass
-     - not run
+     - pass
    * - ``constrained``
      - pass
      - pass
-     - not run
+     - pass
    * - ``exceptions``
      - pass
      - pass
-     - not run
+     - pass
    * - ``rebuilt``
      - n/a
      - n/a
-     - not run
+     - n/a
    * - ``levels``
      - n/a
      - pass
-     - not run
+     - pass
    * - ``goals``
      - pass
      - pass
-     - not run
+     - pass
    * - ``faults``
      - n/a
      - n/a
-     - not run
+     - n/a
    * - ``record``
      - pass
      - pass
-     - not run
+     - pass
 
 2. The Clean Clone's Layouts
 ============================

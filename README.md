@@ -46,14 +46,16 @@ both levels as one design.
 
 ## State
 
-**Release 1.4 with ECO 1 is commit 40c905e.** `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of it, beside the lock, gave
-SIGNOFF PASS with `--release` at the tile (run t20, 28 passed) and at the
-top (run d20, 30 passed, its `levels` and `record` checks passing). ECO 1's
-release run (e8) and the own checks were still running when this README
-was written; [runs/r1_4_release.rst](runs/r1_4_release.rst) gives their
-outcome. The clean clone's layouts equal the record runs' (t19, d19, e7) by
-hash.
+**Release 1.4 with ECO 1 is commit 40c905e. Signed off: SIGNOFF PASS at
+nassa_tile, nassa_dsl and nassa_dsl_eco1.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the lock, exited 0
+in 8,452 s: SIGNOFF PASS with `--release` at the tile (run t20, 28 passed),
+the top (run d20, 30 passed) and ECO 1 (run e8, 31 passed, frozen 17 of 17),
+each `record` check passing against the commit's figures, and every own
+check passing and every fault case failing as it must, on release 1.4 and
+on the ECO'd top. The clean clone's layouts equal the record runs' (t19,
+d19, e7) by hash. [runs/r1_4_release.rst](runs/r1_4_release.rst) holds the
+verdict tables.
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -64,7 +66,11 @@ Open, in [signoff/pending](signoff/pending):
   ([runs/e1_eco1.rst](runs/e1_eco1.rst)).
 - A tool row for the tile's mutants: mutant 21 is equivalent, but its proof
   did not end within the command's fixed CPU time in runs t19 and t20a
-  (25 of 30); it ended in t20, where nothing failed under the row.
+  (25 of 30); it ended in t20, where nothing failed under the row, which
+  stays for the runs where it does not.
+
+CI of release 1.4 alone on the machine was not yet measured when this
+README was written (tools/README.rst).
 
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
