@@ -596,4 +596,7 @@ record.
 - ECO 1's bench has two runs for the seven cases asked, since the sign-off
   command allows twelve to a bench; each case is a part of its run with its
   own start line and error count.
+- CI takes 2,363 s alone on the machine, over the 20 minutes aimed at,
+  because ECO 1's front end and its mutants follow the top's in one lane:
+  each prepares the flat top for its mutants' proofs in some 22 GB.
 

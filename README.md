@@ -69,8 +69,9 @@ Open, in [signoff/pending](signoff/pending):
   (25 of 30); it ended in t20, where nothing failed under the row, which
   stays for the runs where it does not.
 
-CI of release 1.4 alone on the machine was not yet measured when this
-README was written (tools/README.rst).
+CI alone on the machine, at commit bcc2aca: 26 steps passed in 2,363 s,
+over the 20 minutes aimed at because ECO 1's front end with its mutants
+follows the top's in one lane for memory ([tools/README.rst](tools/README.rst)).
 
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
