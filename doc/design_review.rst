@@ -17,7 +17,9 @@ was merged, and the plan to balance the top's tree below those gates
 (items B1 to B8, release 1.3, specification section 9.2) once more before
 the flow was changed, and the plan of release 1.4's spare cells and ECO 1
 (items E1 to E11, specification sections 13 and 14, interface specification
-section 9) once more before its patch was written. Every finding is listed below with the fix that the
+section 9) once more before its patch was written, and the plan of the
+derivative ``nassa_dsl16`` (items N1 to N8, specification section 15,
+interface specification section 10) once more before its layout was built. Every finding is listed below with the fix that the
 specification adopted and the test or run that covers it. A
 bench run is named ``LEVEL test=NAME`` (``tile`` for ``tile_tb``, ``top`` for
 ``top_tb``). A cover marked *open* is not run yet, and section 2 lists it.
@@ -438,6 +440,69 @@ gives its disposition.
        3 um above and below its centre; the record gives the routed
        utilization.
      - sign-off electrical; ``make check-routed-tile`` (run record)
+   * - N1
+     - The insertion estimate left out the feed from the west port to the
+       spine's centre, 107 um longer at eight columns, and did not say where
+       the control region's taps branch.
+     - moderate
+     - Section 15.4 counts four more repeaters (about 90 ps at SS, 50 ps
+       at FF) and branches the control and gated taps at the centre.
+     - ``nassa_dsl16`` clocks; ``make dsl16-checks`` (``clock-skew``,
+       ``gate-arrivals``)
+   * - N2
+     - The spine height was scaled from a count that section 8.2 does not
+       give, and section 8.2's own rule gives 9.72 um.
+     - moderate
+     - Section 15.3 states the rule that run d08 met (the crossing nets on
+       half of the spine's tracks) and counts the nets by kind; the record
+       counts them on the routed derivative.
+     - runs n2 and later (global-route overflow and tightest gcell);
+       sign-off routing
+   * - N3
+     - Applied to release 1.4, the control region's rule gives 15.6 um, so
+       it shows no growth; pins and spares were left out.
+     - minor
+     - Section 15.3 gives the rule with the pins and spares and cites run
+       n1 for the growth.
+     - runs n1 and n2; ``make dsl16-checks`` (``check-floorplan``,
+       ``region-use``)
+   * - N4
+     - The write-answer window after a compute reset was given only at 12
+       tiles (27 and 28 cycles), and no bench stepped it at 16.
+     - moderate
+     - Section 15.6 gives 29 and 30 cycles (21 + N/2 and 22 + N/2); the
+       reset-stepping bench runs on the derivative.
+     - ``make dsl16-checks`` (``reset-step``)
+   * - N5
+     - 166.7 sites/us is not the rate at 0.889 ns (166.65), and the goal of
+       166.6 leaves 0.03 cycles a site, so the window of the measure
+       matters.
+     - moderate
+     - Section 15 gives 166.65; the workload measures over whole rounds
+       three rounds in from both ends, where a site every 108 cycles a tile
+       gives 166.65.
+     - ``nassa_dsl16`` bench figures ``bench_sites_per_us`` and
+       ``bench_site_interval_cycles``
+   * - N6
+     - The job's trace of the gate offset (13.5 ps) and the derivation of
+       section 13.4's two 20 ps figures were missing.
+     - moderate
+     - Sections 15.10 and 15.11 give both, measured on release 1.4 and on
+       the derivative.
+     - ``make port-margins`` on both tops; ``make gate-arrivals``
+   * - N7
+     - Several targets of the job had no check: floorplan, reset-x, gate
+       share, hand-off, site interval, spare places, power with sixteen
+       tiles, hash equality of release 1.4, the tile as a macro, CI.
+     - minor
+     - Section 15.9 gives every target with its check.
+     - ``make dsl16-checks``; ``nassa_dsl16`` sign-off; the release record
+   * - N8
+     - Section 15.5 said the tiles have two chains each; they have four,
+       joined north to south in pairs.
+     - minor
+     - Section 15.5 corrected.
+     - ``make dsl16-checks`` (``scan-shift-top``, 34 chains)
 
 2. Open Cover
 =============

@@ -434,3 +434,88 @@ both resets, in any overlap                    as the fabric reset alone, whose 
 ID reads 0x4E445333 in ECO 1's macro and 0x4E445331 in release 1.4's. In
 release 1.4's macro IRQ_ENABLE bit 1 reads 0 whatever is written; in ECO
 1's it reads back the value written.
+
+10. Derivative nassa_dsl16
+==========================
+
+This section holds for the derivative ``nassa_dsl16`` only (Nassa-DSL Design
+Specification, section 15). It has sixteen tiles and ECO 1's function, so
+sections 1 to 9 hold for it with N = 16 and with the changes below. Its
+figures hold at the nominal clock periods.
+
+10.1 Ports
+----------
+
+The ports are those of section 1 at N = 16. Tile ``t`` is in row ``t div 8``
+at column ``t mod 8``, and ``site_req_tile`` names columns 0 to 7 in each
+row's three bits.
+
+=========================  ===  =========  ============  ====================================
+Port                       Dir  Width      Clock         Function
+=========================  ===  =========  ============  ====================================
+``site_in_valid``          in   16         clk           one input stream per tile
+``site_in_data``           in   2,048      clk           tile t at [128t+127:128t]
+``site_in_ready``          out  16         clk
+``site_out_valid``         out  16         clk           one result stream per tile
+``site_out_data``          out  1,024      clk           tile t at [64t+63:64t]
+``site_out_ready``         in   16         clk
+``scan_in``                in   34         clk, fabric   chains 0 to 31 the tiles', 32 ``clk``,
+                                                         33 ``fabric_clk``
+``scan_out``               out  34         clk, fabric
+=========================  ===  =========  ============  ====================================
+
+Every other port has the width and function of section 1.
+
+10.2 Registers
+--------------
+
+The register map is that of section 9.1, with the rows below changed or
+added. Every bit of CONTROL's tile mask names a tile.
+
+=======  ===========  =======  ==========================================  ======  ==========
+Offset   Register     Bits     Field                                       Access  Reset
+=======  ===========  =======  ==========================================  ======  ==========
+0x000    ID           [31:0]   identification                              RO      0x4E445336
+0x028    TILES        [31:0]   number of tiles                             RO      16
+0x02C    reserved     [31:0]   every word from 0x02C to 0xFFC              RO      0
+=======  ===========  =======  ==========================================  ======  ==========
+
+A write to TILES is answered OKAY without a wait state and changes nothing,
+as for ID.
+
+10.3 Telling the Macros Apart
+-----------------------------
+
+Software reads ID first, then the tile count, as below. Word 0x028 is
+reserved in release 1.4's macro and in ECO 1's, and reads 0 there.
+
+==============  ===================  =================  =====================  ===================
+ID              Macro                Tiles              TILES (0x028) reads    Saturation bit
+==============  ===================  =================  =====================  ===================
+0x4E445331      ``nassa_dsl``,       12                 0                      no (IRQ bit 1
+                release 1.4                                                    reads 0)
+0x4E445333      ``nassa_dsl``,       12                 0                      yes
+                ECO 1
+0x4E445336      ``nassa_dsl16``      16                 16                     yes
+==============  ===================  =================  =====================  ===================
+
+A driver takes the tile count from TILES when it reads a value other than 0,
+and as 12 when it reads 0.
+
+10.4 Timing
+-----------
+
+The saturation event of section 9.2 follows a saturated site's last result
+beat by at least 4 cycles of ``clk`` plus 2 cycles of ``fabric_clk``, and at
+most 17 cycles of ``clk`` plus 9 cycles of ``fabric_clk``. The tile's column
+now accounts for up to 7 cycles of ``clk`` of the spread, one for each column
+between it and the control region.
+
+The tiles leave reset 10 cycles of ``clk`` after the flush stretch ends
+(8 at N = 12). ``site_flush`` marks those cycles as before and stays 1 for at
+least 16 cycles of ``clk`` after the compute reset is released. The minimum
+lengths of ``rst_n`` and ``fabric_rst_n`` are those of the Nassa-DSL Design
+Specification, section 6.
+
+The workload of the top testbench measures at least 166.6 sites per
+microsecond, with a site every 108 cycles of ``clk`` at each tile.

@@ -1357,3 +1357,244 @@ gate arrivals; reset-x; and the hand-off checks, on the ECO'd top's views.
 The tile's database, views and stamps must equal release 1.4's by hash, and
 the ECO'd top's LEF release 1.4's. The record gives the changed nets, the
 layers that changed, and the spare cells used and left.
+
+15. Derivative nassa_dsl16
+==========================
+
+``nassa_dsl16`` is a second macro of the same engine with sixteen tiles in
+two rows of eight, the count that the requirements plan for. At the 0.889 ns
+period it delivers 16 / (108 x 0.889 ns) = 166.65 million sites per second. It is built on release
+1.4's tile, unchanged, and carries ECO 1's function (section 14) in its RTL.
+Release 1.4's top and ECO 1 stay buildable exactly as they are, and both
+macros can stand on one chip, since the derivative's top level, module, views
+and cells carry the name ``nassa_dsl16`` and the tile is the same master.
+
+15.1 Sources
+------------
+
+The derivative's sources are made from release 1.4's by ``make dsl16-src``,
+which copies the RTL, testbenches, tests, model, constraints, flow and
+Makefile into a folder of the build and applies, in order:
+
+- ECO 1's patches (the RTL, testbench and design-description patches of
+  section 14);
+- the derivative's patches, each a readable diff: NUM_TILES = 16, the ID
+  value 0x4E445336 and the TILES register (Nassa-DSL Interface
+  Specification, section 10); the top testbench, the reset-x, reset-stepping
+  and scan benches at sixteen tiles; and the flow settings of sections 15.3
+  to 15.5;
+- a rename of the top level, so that every file and name ``nassa_dsl``
+  becomes ``nassa_dsl16``.
+
+The copy builds with its own Makefile, and reads release 1.4's tile views
+from this project's build through a link, so the tile is never built from
+the copy. Nothing that release 1.4, its tile or ECO 1 builds from changes.
+
+15.2 Contents at Sixteen Tiles
+------------------------------
+
+Trial synthesis and placement of the derivative (runs n1 and n2 of the run
+record) give the top's contents below, against release 1.4's.
+
+=====================================  ===============  ===============
+Item                                   Release 1.4      nassa_dsl16
+=====================================  ===============  ===============
+synthesized cells of the top           5,619            5,982
+synthesized area of the top            899.5 um2        953.6 um2
+flops of the top                       1,767            1,865
+spine registers (``u_link``)           117              196
+clock gates                            22               22
+stream ports (north and south edges)   2,352            3,136
+west-edge ports                        220              236
+request ports (control region)         59               59
+scan chains                            26               34
+=====================================  ===============  ===============
+
+The spine registers grow as the square of the columns, since the done and
+saturation chains carry two bits for each column beyond their own. The
+credits grow with the tiles, the rest of the control logic does not. The
+design places about 16 x 36,700 + 12,500 = 600,000 cells.
+
+15.3 Floorplan
+--------------
+
+The floorplan follows section 8.2 with eight columns. The floorplan script
+derives every coordinate from the tile's LEF and NUM_TILES, and the
+derivative's flow patch sets the two region sizes that change. The sizes are
+derived below.
+
+=====================  ======================================  =====================================  ===================
+Region                 Contents at sixteen tiles               Rule                                   Size
+=====================  ======================================  =====================================  ===================
+control region         about 1,330 um2 of cells (1,250 um2     cells at 40% over 214 um of height     17.28 um
+                       in release 1.4, times the synthesized   (15.5 um) and the 1 um halo, 16.5 um   (10 x 1.728)
+                       area's growth of 6%), 9 spare clusters  rounded up on the lattice
+                       of 19 um2, 236 pins on M4 (11.3 um of
+                       the west edge)
+spine                  nets crossing its west end (213 on      at most half of its horizontal         7.56 um (28 rows)
+                       the placed top of run n2: 64 scan       tracks (64 per um), the rule that
+                       nets, 33 done, saturation and reset     release 1.4's spine met in run d08
+                       chain nets, the clock feed and the      (224 nets on half of 449 tracks);
+                       rest control nets), 196 link            28 rows give 484 tracks, of which
+                       registers, the trunk's repeaters        half is 242
+channel                tap cells                               three lattice steps, at most 10 um     5.184 um
+port buffer strip      port and hold buffers of each stream    as release 1.4 (the tile's edge is     2.16 um (8 rows)
+                       edge                                    unchanged)
+east margin            tap cells                               the halo on the lattice                1.728 um
+=====================  ======================================  =====================================  ===================
+
+The rule of section 8.2 counted the spine's cells and two halos on top of the
+nets; run d08 showed that the nets alone, at half the tracks, set the
+height, and the derivative keeps that rule. Applied to release 1.4 the
+control region's rule gives 15.6 um where 15.552 um stands, so it marks no
+growth by itself. Run n1 showed the growth: with the release's 15.552 um
+control region and 7.02 um spine, the placer spread 452 of the sequencer's
+cells along the spine of columns 1 to 3, and global routing ended with 54
+overflows, its tightest gcell at 113% at column 2. With the sizes above (run
+n2) it ended with none, its tightest gcell at 96%, as release 1.4's at 95%.
+The crossing nets are counted again on the routed derivative, and the
+record gives the figure.
+
+The die is 17.28 + 8 x 105.408 - 5.184 + 1.728 = 857.088 um wide and 219.78
+um high, 188,371 um2, within the goal of 201,200 um2 (release 1.4's 150,900
+um2 goal taken to eight columns). North tiles stand in R0 and south tiles in
+MX. The north row's stream pins sit on the north edge and the south row's on
+the south edge, each on M5 in line with its tile pin. AHB-Lite, the command
+port, both clocks, the resets and scan enter on the west edge, and the
+request ports on the control region's north and south edges.
+
+15.4 Clocks
+-----------
+
+The ``clk`` trunk runs from the west port to the spine's centre, now between
+columns 3 and 4, 436.3 um from the west edge in place of 329.2 um, so the
+feed takes two more repeaters. From the centre every column tap has the same
+number of repeaters, each driving half a column pitch (52.7 um), so the taps
+match at every corner. The farthest column's centre lies 3.5 pitches from the spine's
+centre rather than 2.5, so every tap takes two more repeaters than in release
+1.4, and the near taps run out and back along the spine. Each tap drives its north
+and south tile pins and, through a delay chain matched to the tile's
+insertion, its spine registers. The control region's tap and the gated tap
+branch at the spine's centre like the column taps, and run one step past
+the west edge of the tiles as before. Their chains are trimmed to the tiles'
+mean arrival at SS and FF as in section 9.2.
+
+The four more repeaters on every path from the port add about 90 ps of
+insertion at SS and 50 ps at FF to the twelve-tile top's (about 520 ps and
+330 ps, Nassa-DSL Integration Notes, section 2). The feed is common to every
+register, so it costs no skew. Delay cells and repeaters track each other
+less well across corners than repeaters alone, so the trim's miss at SS and
+FF is watched at each gate (``gate-arrivals``). Within a column the tiles and their spine
+registers share the trunk down to their tap, so OCV acts only on the branch
+below it. The column-to-column chains and the paths between the control
+region and column 0 part at the spine's centre, so 5% OCV acts on both taps'
+whole length below it, about 2 x 0.05 x 190 ps = 19 ps at SS in place of
+15 ps. These
+paths are single register hops with more than 500 ps of setup slack, and at
+FF the same derate costs about 10 ps of hold, which the matched taps leave.
+
+The spine registers of the reset, done and saturation chains are chained from
+column to column as before, so no register-to-register path spans more than
+one column pitch.
+
+15.5 Scan
+---------
+
+The design has 34 chains. Chains 0 to 31 are the tiles' own: each tile has
+four, and in each column the north tile's chain ``k`` is joined to the south
+tile's chain ``k``, so column ``c`` has scan ports ``4c`` to ``4c + 3``. Chain 32 holds the top's ``clk`` flops
+and chain 33 its ``fabric_clk`` flops, each with its domain's spares, in the
+order of section 9.2. The flow patch sets the first top chain to 32.
+
+15.6 Resets
+-----------
+
+The tile reset runs out along the spine one column a cycle, and each column
+pads its tiles' reset to the same total delay, so with eight columns the
+tiles leave reset COLUMNS + 2 = 10 cycles after the flush stretch ends
+(8 in release 1.4). ``site_flush`` follows the same delay, so it still marks
+exactly the cycles in which the tiles are held, and the control logic stays
+in reset over both windows, 22 + NUM_TILES/2 = 30 cycles of ``clk`` after
+``rst_n`` rises (28 in release 1.4). A configuration write whose address
+phase ends within 29 cycles of ``clk`` plus one cycle of ``fabric_clk`` after
+``rst_n`` rises is therefore answered ERROR, and one that ends more than 30
+cycles of ``clk`` plus two cycles of ``fabric_clk`` after it is handled as
+usual. The minimum lengths are unchanged: ``rst_n``
+must be low for 16 cycles of ``clk`` and 4 cycles of ``fabric_clk`` with both
+clocks running (the synchronizer and the flush stretch, which the longer
+pipeline follows without shortening), and ``fabric_rst_n`` for 4 cycles of
+``fabric_clk``.
+
+15.7 Power
+----------
+
+The grid is release 1.4's: the top's M7 to M9 mesh onto the tiles' M6 straps,
+fed from bumps at a 50 um pitch per rail over the M9 straps, placed by the
+same script over the wider die (17 columns of bumps in place of 13). Each
+bump serves about the same area, and the tiles draw the same current each,
+so the top's static drop should stay near release 1.4's 1.48%, within its
+2.5% share. At the workload release 1.4 takes 177 mW, 14.55 mW a tile, so
+the derivative should take about 16 x 14.55 + 2.7 = 236 mW, 337 mA at
+0.7 V. Sign-off's drop analysis takes each tile's current from the power of
+the top's workload, with each tile as annotated, and draws it at the tile's
+M6 supply pins.
+
+15.8 Spare Cells
+----------------
+
+The top's clusters follow section 13.2: nine in the control region at the
+units' centres (two ``fabric_clk`` clusters at ``u_ahb_regs``, one at the
+fabric side of ``u_cdc``, one ``clk`` cluster at each of ``u_cdc``,
+``u_command``, ``u_config``, ``u_credits``, ``u_reset`` and ``u_sequencer``)
+and one ``clk`` cluster at each of the eight columns' link registers. The
+17 clusters hold 289 spare cells, 2.3% of the top's own cells (about
+12,500 with them).
+
+15.9 Targets
+------------
+
+The derivative's limits are those of the top, locked for it, with its own
+throughput and die-area goals. Its targets and the checks that measure them
+are listed below. ``make dsl16-checks`` runs the project's own checks on the
+derivative, each with its fault case where it has one.
+
+=============================================  ==================  ================================
+Target                                         Limit               Check
+=============================================  ==================  ================================
+sign-off of ``nassa_dsl16``, tile as its       SIGNOFF PASS        sign-off
+macro (release 1.4's views)
+setup at SS, top and flat                      at least +5 ps      sign-off; ``flat-timing``
+hold at SS and FF, both modes, top and flat    at least +5 ps      sign-off; ``flat-timing``
+tile and spine registers about one mean        within 27 ps        ``clock-skew``
+``clk`` arrival
+each gate's registers against the control      within 15 ps at     ``gate-arrivals``
+region's plain registers                       SS and FF
+``fabric_clk`` port registers' spread at SS    at most 50 ps       ``gate-arrivals``
+hold buffers                                   at most 2,450       ``gate-arrivals``
+floorplan: two rows of eight, south row MX,    as section 15.3     ``check-floorplan``
+pins by edge, channels at most 10 um
+static IR drop, top's share                    at most 2.5%        sign-off
+power at the workload with sixteen tiles       reported            sign-off; ``power-split``
+SLVT share in total                            at most 32%         ``vt-share``
+flops behind a clock gate                      reported            ``gate-share``
+spare cells of the top's own cells, near       at least 2%         ``spare-report``
+every unit and along the spine, both domains
+scan chains shifting clean                     34 of 34            ``scan-shift-top``
+no unknown control output after reset          none                ``reset-x``
+write-answer window after a compute reset      section 15.6        ``reset-step``
+hand-off views named ``nassa_dsl16``           complete            ``handoff``
+workload throughput                            at least 166.6      sign-off's bench figure
+                                               sites/us
+site interval at each tile                     at most 108         sign-off's bench figure
+                                               cycles
+die area                                       at most 201,200     sign-off
+                                               um2
+release 1.4's tile, top and ECO'd top          equal by hash       release record
+=============================================  ==================  ================================
+
+CI runs the derivative's sign-off front end (lock, design and bench, with
+mutants) and its early check on the placed top.
+
+``make dsl16`` writes the derivative's GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and SDC, and ``make dsl16-checks`` runs the project's own
+checks on it, each with its fault case.
