@@ -44,6 +44,7 @@ TOP_CONSTRAINTS  := $(filter-out %_views.sdc,$(wildcard constraints/nassa_dsl_*.
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/dsl16.mk
 
 # Layout flow inputs follow the synthesis results
 $(BUILD)/nassa_tile/stamps/floorplan: | $(TILE_NETLIST) $(TILE_SDC)
@@ -623,6 +624,30 @@ gating-proofs-fault:
 	done
 
 # ------------------------------------------------------------------------------
+# Port paths into the tiles
+# ------------------------------------------------------------------------------
+# Hold at FF and setup at SS at every tile's stream and reset inputs, at the
+# top and in the tile alone, and the hold and setup that the tile must keep in
+# hand for the top (specification, section 15.11). A missing SPEF must fail.
+PORT_MARGINS_DIR := $(BUILD)/port_margins
+port_margins = MARGIN_TOP=nassa_dsl MARGIN_TOP_NETLIST=$(TOP_FINAL)/nassa_dsl.v MARGIN_TOP_SPEF=$(1) \
+  MARGIN_TOP_SDC=$(TOP_SDC) MARGIN_TILE_LIB='$(TILE_FINAL)/nassa_tile_{corner}.lib' \
+  MARGIN_TILE_NETLIST=$(TILE_FINAL)/nassa_tile.v MARGIN_TILE_SPEF=$(TILE_SPEF) MARGIN_TILE_SDC=$(TILE_SDC) \
+  $(PYTHON) flow/port_margins.py --exe $(PNR_EXE) --threads $(THREADS) --report $(2)
+
+.PHONY: port-margins port-margins-fault
+port-margins: $(TOP_SDC) $(TILE_SDC)
+	@mkdir -p $(PORT_MARGINS_DIR)
+	$(call port_margins,$(TOP_SPEF),$(PORT_MARGINS_DIR)/port_margins.txt)
+
+port-margins-fault: $(TOP_SDC) $(TILE_SDC)
+	@mkdir -p $(PORT_MARGINS_DIR)
+	@if $(call port_margins,$(PORT_MARGINS_DIR)/missing.spef,$(PORT_MARGINS_DIR)/port_margins_fault.txt) \
+	    > $(PORT_MARGINS_DIR)/fault.log 2>&1; then \
+	  echo "port-margins-fault: a missing SPEF passed"; exit 1; fi
+	@echo "port-margins-fault: a missing SPEF fails, as it must"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 FRONT_CHECKS ?= lock,design,bench,coverage,mutants
@@ -647,26 +672,31 @@ front-tile:
 front-top:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
 
-# Both levels and ECO 1 from the committed files to GDS, the whole sign-off
-# run of each, then the project's own checks with their fault cases, on
-# release 1.4's layouts and on the ECO'd top. The tile's run must end before
-# the top's and the ECO's, whose levels check reads it, and before the routed
-# stage balance, which reads its extraction. The preparation of the flat top
-# for the mutants' proofs takes some 22 GB, so the ECO's run starts once the
-# top's has judged its mutants; the own checks run beside the ECO's. An open
-# or failed verdict does not stop the own checks, but fails the target at
-# the end. SIGNOFF_FLAGS=--release runs the release bars.
+# Both levels, ECO 1 and the derivative from the committed files to GDS, the
+# whole sign-off run of each, then the project's own checks with their fault
+# cases, on release 1.4's layouts, on the ECO'd top and on the derivative. The
+# tile's run must end before the others, whose levels check reads it, and
+# before the routed stage balance, which reads its extraction. The
+# preparation of a flat top for the mutants' proofs takes some 22 GB at twelve
+# tiles and more at sixteen, so each top's run starts once the one before has
+# judged its mutants; the own checks run beside them. An open or failed
+# verdict does not stop the own checks, but fails the target at the end.
+# SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOG_TOP := $(BUILD)/signoff_nassa_dsl.log
-SIGNOFF_LOG_ECO := $(BUILD)/signoff_nassa_dsl_eco1.log
+SIGNOFF_LOG_TOP   := $(BUILD)/signoff_nassa_dsl.log
+SIGNOFF_LOG_ECO   := $(BUILD)/signoff_nassa_dsl_eco1.log
+SIGNOFF_LOG_DSL16 := $(BUILD)/signoff_nassa_dsl16.log
+
+# $(call signoff_wait_mutants,PID,LOG): until that run has judged its mutants
+signoff_wait_mutants = while kill -0 $(1) 2> /dev/null && ! grep -q "^[A-Z]* *mutants " $(2); do sleep 20; done
 
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_tile.toml || status=1; \
-	$(MAKE) --no-print-directory final-top views-top eco1 || exit 1; \
+	$(MAKE) --no-print-directory final-top views-top eco1 dsl16 || exit 1; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl.toml > $(SIGNOFF_LOG_TOP) 2>&1 & top=$$!; \
-	while kill -0 $$top 2> /dev/null && ! grep -q "^[A-Z]* *mutants " $(SIGNOFF_LOG_TOP); do sleep 20; done; \
+	$(call signoff_wait_mutants,$$top,$(SIGNOFF_LOG_TOP)); \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl_eco1.toml > $(SIGNOFF_LOG_ECO) 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(SIGNOFF_LOG_TOP); \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
@@ -676,10 +706,14 @@ signoff:
 	  reset-x reset-step reset-step-fault \
 	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault gate-arrivals gate-arrivals-fault \
-	  handoff gate-share region-use power-split spare-report spare-report-fault \
+	  handoff gate-share region-use power-split spare-report spare-report-fault port-margins port-margins-fault \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
+	$(call signoff_wait_mutants,$$eco,$(SIGNOFF_LOG_ECO)); \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl16.toml > $(SIGNOFF_LOG_DSL16) 2>&1 & dsl16=$$!; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
+	$(MAKE) --no-print-directory -k dsl16-checks || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_LOG_ECO); \
+	wait $$dsl16 || status=1; cat $(SIGNOFF_LOG_DSL16); \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -687,8 +721,10 @@ signoff:
 # ------------------------------------------------------------------------------
 # Both syntheses and the tile's front end run first, then three lanes side by
 # side, each in its own make so that no job server reaches the layout flow.
-# ECO 1's front end follows the top's in the same lane, since each prepares
-# the flat top for its mutants' proofs in some 22 GB.
+# ECO 1's front end and the derivative's follow the top's in the same lane,
+# since each prepares its flat top for the mutants' proofs in 22 GB or more.
+# The derivative's sources are written first in lane 2, which starts long
+# before lane 1 reaches them.
 # The tile's mutants run alone because the sign-off command gives each
 # equivalence proof a fixed CPU time, which one proof overran on the loaded
 # machine. A failed synthesis or placement stops its lane, and every step that
@@ -696,8 +732,8 @@ signoff:
 CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
-CI_LANE_1 := front-top eco1-src front-eco1
-CI_LANE_2 := early-top reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
+CI_LANE_1 := front-top eco1-src front-eco1 front-dsl16
+CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
@@ -774,4 +810,7 @@ help:
 	@echo "signoff                both levels and ECO 1 to GDS, sign-off and own checks"
 	@echo "eco1                   ECO 1 on release 1.4's top, in metal alone"
 	@echo "eco1-checks            the own checks on the ECO'd top"
+	@echo "dsl16                  the derivative nassa_dsl16: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "dsl16-checks           the own checks on the derivative, with their fault cases"
+	@echo "port-margins           hold and setup at the tiles' stream and reset inputs, top and tile"
 	@echo "spare-report           spare cells of both levels, reach at the top"

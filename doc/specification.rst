@@ -1550,6 +1550,96 @@ and one ``clk`` cluster at each of the eight columns' link registers. The
 17 clusters hold 289 spare cells, 2.3% of the top's own cells (about
 12,500 with them).
 
+15.10 Gate Offsets of Release 1.4
+---------------------------------
+
+In release 1.4 the worst gate of ``clk`` lies 13.5 ps from the control
+region's plain registers at SS (``u_sequencer.u_gate_walk_position``, early),
+against 8.3 ps in release 1.3. Both were measured with ``make
+gate-arrivals``, on release 1.4's layout and on release 1.3's built again
+from its commit, which gives exactly its record's figures. The trim's aims
+did not change. Release 1.4's tile tree is 10 to 12 ps shorter (section
+13.4), the trim follows the tiles, and the control tap's chain lost one of
+its five cells, so the control region's registers arrive 15.2 ps earlier at
+SS and 6.8 ps earlier at FF. The gated tap stands one repeater below the
+control tap with an empty chain since release 1.3, so its root did not move,
+and every gate but one gave up one or two delay cells (41 in release 1.3, 21
+in release 1.4). The four gates with the deepest subtrees had one cell and
+now have none.
+
+A gate without a delay cell takes its clock from the far end of the gated
+root's net, with a slew of 70 ps at SS against 17 to 20 ps behind a cell,
+and takes 39 to 53 ps against 27 to 33 ps. Its last cell is then worth about
+25 ps at SS, not the 21 ps that the trim assumes. The gates of ``setup`` and
+``walk_bounds`` stay 12.0 and 13.2 ps late with nothing left to remove, and
+the ECO stage removed ``walk_position``'s last cell expecting -9.5 ps and left
+it at -13.5 ps. The spare cells move the offsets by less than 1 ps. The
+gates that changed most are listed below (offsets in ps, late at SS and
+early at FF).
+
+====================================  =========  ======  ======  =========  ======  ======
+Gate                                  Cells 1.3  SS 1.3  FF 1.3  Cells 1.4  SS 1.4  FF 1.4
+====================================  =========  ======  ======  =========  ======  ======
+``u_credits.gen_request[1]``          2          -8.3    -7.0    1          -4.9    -6.1
+``u_sequencer.u_gate_setup``          1          -2.8    -4.4    0          +12.0   +1.2
+``u_sequencer.u_gate_walk_bounds``    1          -3.5    -3.6    0          +13.2   +1.8
+``u_sequencer.u_gate_walk_position``  1          -6.3    -5.7    0          -13.5   -8.8
+====================================  =========  ======  ======  =========  ======  ======
+
+The derivative showed the same failure, larger: in runs n4 to n10 the six
+gates of the sequencer had no cell, and the placer spread the sequencer's
+registers 198 um along the spine (73 um in release 1.4), so the tree builder
+gave five of them subtrees of three levels; ``walk_bounds`` lay 35 to 55 ps
+late at SS. The derivative's flow therefore keeps at least one delay cell in
+front of every gate of ``clk``, in the trim and in the ECO stage, places its
+gated tap two repeaters below the control tap, and places the top's cells at
+a higher density (its lower bound plus 0.35 in place of 0.20), which kept
+the sequencer within column 0's spine (runs n12 and n13). Release 1.4's top
+is not changed.
+
+15.11 The Tile's Repair Figures
+-------------------------------
+
+Section 13.4 sets two figures of the tile's repair from runs: its stream and
+reset inputs keep 20 ps of hold in hand beyond the 10 ps margin, and the
+setup repair takes the stream inputs' budget 20 ps tighter. ``make
+port-margins`` derives both from the measured port paths. For every tile's
+stream and reset inputs it times the top's path at FF (hold) and SS (setup)
+and the tile alone's, each on its final extracted wires, and takes the
+difference of the two slacks, the offset that the top adds to the tile's
+own slack. The hold to keep in hand is the top's 14 ps repair margin less
+the hold offset, and the tightening is the negative of the setup offset at
+the handshake inputs (``site_in_valid``, ``site_out_ready``), since every
+data bit keeps 103 ps or more of setup in the tile alone.
+
+The offsets come from where the budgets count. The top's input budgets count
+from the register nearest the mean clock arrival of the top's registers,
+and the tile's views check an input against the tile's clock pin. The two
+clock paths share the trunk but take no common-path credit, so the 5%
+derates put the top's reference 25 to 37 ps before the tile's frame at FF
+and 25 to 36 ps after it at SS, although the mean arrivals agree within
+16 ps. The figures are listed below.
+
+==============================  ==================  ================  ==================
+Layout                          Hold in hand,       Over the tile's   Setup tightening,
+                                worst stream pin    10 ps margin      handshake inputs
+==============================  ==================  ================  ==================
+release 1.3                     33.6 ps             23.6 ps           16.2 ps
+release 1.4                     36.5 ps             26.5 ps           24.0 ps
+derivative, run n4              42.1 ps             32.1 ps           49.3 ps
+==============================  ==================  ================  ==================
+
+The derivation does not give 20 ps and 20 ps. For release 1.4's twelve tiles
+it gives 27 ps of hold and 24 ps of setup: with exactly 20 ps kept in hand,
+147 of the 1,560 stream pins would need a hold buffer at the top, and the top
+keeps its setup only because the tile's final slack at ``site_in_valid`` is
+38.7 ps rather than the 20 ps that its repair aimed at. ``rst_n`` needs no hold
+in hand (offsets of +42 to +84 ps), since its spine register takes its clock
+from the tile's own column tap. At sixteen tiles the figures are larger and
+follow the trunk, and the derivative's flow meets the stream inputs at the
+top instead (section 15.4 and the run record). The tile is not changed, and
+the integration notes list the difference among the known weaknesses.
+
 15.9 Targets
 ------------
 
