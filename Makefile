@@ -553,6 +553,67 @@ survivor-proofs-fault:
 	done
 
 # ------------------------------------------------------------------------------
+# Module proofs of the derivative's surviving mutants
+# ------------------------------------------------------------------------------
+# Mutants 0, 5, 23 and 27 of nassa_dsl16's draw survive its bench. The first
+# three are the same changes as the top's mutants 0, 6 and 1 on other
+# instances, proved by the same harnesses; 27 holds only behind the tile's
+# own sequencer, which its harness includes under the tile's input rules. Mutant 12 inverts one accumulator
+# gate's clock pin and has no proof: it shows only in a result word while
+# its valid is 0 (specification, section 15). Every task must end in PASS,
+# and mutant 5 without its rule, the caught mutant 4 on mutant 23's miter and
+# mutant 27's change on color 0 must each end in FAIL on the outputs.
+# The derivative's mutant and the harness that proves it; the top's harnesses
+# serve where the change is the same.
+DSL16_SURVIVORS       := 0:survivor_0 5:survivor_6 23:survivor_1 27:dsl16_survivor_27
+DSL16_SURVIVOR_FAULTS := survivor_6:5:no_rule survivor_1:4:proof dsl16_survivor_27:27_color0:bmc
+DSL16_PROOF_DIR       := $(BUILD)/proofs_dsl16
+
+# $(call sby_task_dsl16,HARNESS,MUTANT,TASK,RUN): as sby_task, on the
+# derivative's draw, with the harness named in full
+define sby_task_dsl16
+	$(PYTHON) tests/proofs/mutate.py --design nassa_dsl16 $(2) $(DSL16_PROOF_DIR)/mutants/$(2) > /dev/null || exit 1; \
+	rm -rf $(DSL16_PROOF_DIR)/$(4) $(DSL16_PROOF_DIR)/$(4).log; \
+	start=$$(date +%s.%N); \
+	PROOF_MUTANTS=$(DSL16_PROOF_DIR)/mutants/$(2) $(SBY) -f -d $(DSL16_PROOF_DIR)/$(4) \
+	  tests/proofs/$(1).sby $(3) > $(DSL16_PROOF_DIR)/$(4).log 2>&1 || true; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	status=$$(awk '{ print $$1; exit }' $(DSL16_PROOF_DIR)/$(4)/status 2>/dev/null || true); \
+	status=$${status:-ERROR}
+endef
+
+.PHONY: survivor-proofs-dsl16 survivor-proofs-dsl16-fault
+survivor-proofs-dsl16:
+	@command -v $(SBY) > /dev/null || { echo "survivor-proofs-dsl16: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(DSL16_PROOF_DIR)
+	@rm -f $(DSL16_PROOF_DIR)/summary.new; \
+	failed=0; \
+	for pair in $(DSL16_SURVIVORS); do \
+	  IFS=: read -r number harness <<< "$$pair"; \
+	  for task in proof reach; do \
+	    run=dsl16_mutant_$${number}_$$task; \
+	    $(call sby_task_dsl16,$$harness,$$number,$$task,$$run); \
+	    printf '%-24s %-20s %-8s %6s s\n' $$run $$harness $$status $$seconds | tee -a $(DSL16_PROOF_DIR)/summary.new; \
+	    [ $$status = PASS ] || { grep "summary:\|ERROR" $(DSL16_PROOF_DIR)/$$run.log | tail -5 || true; failed=1; }; \
+	  done; \
+	done; \
+	mv $(DSL16_PROOF_DIR)/summary.new $(DSL16_PROOF_DIR)/summary.txt; \
+	exit $$failed
+
+survivor-proofs-dsl16-fault:
+	@command -v $(SBY) > /dev/null || { echo "survivor-proofs-dsl16-fault: $(SBY) is not installed"; exit 1; }
+	@mkdir -p $(DSL16_PROOF_DIR)
+	@for fault in $(DSL16_SURVIVOR_FAULTS); do \
+	  IFS=: read -r harness mutant task <<< "$$fault"; \
+	  run=dsl16_$${harness}_mutant_$${mutant}_$$task; \
+	  $(call sby_task_dsl16,$$harness,$$mutant,$$task,$$run); \
+	  [ $$status = FAIL ] || { echo "survivor-proofs-dsl16-fault: $$run ended in $$status, not FAIL"; exit 1; }; \
+	  grep -q "failed assertion .*outputs_equal" $(DSL16_PROOF_DIR)/$$run.log || \
+	    { echo "survivor-proofs-dsl16-fault: $$run did not fail on outputs_equal"; exit 1; }; \
+	  echo "survivor-proofs-dsl16-fault: $$run fails, as it must ($$seconds s): $$(grep -o 'failed assertion .*' $(DSL16_PROOF_DIR)/$$run.log | head -1)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Module proofs of the top's clock gates
 # ------------------------------------------------------------------------------
 # Each module that release 1.2 gates is proved to give the outputs of its
@@ -711,7 +772,7 @@ signoff:
 	$(call signoff_wait_mutants,$$eco,$(SIGNOFF_LOG_ECO)); \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl16.toml > $(SIGNOFF_LOG_DSL16) 2>&1 & dsl16=$$!; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
-	$(MAKE) --no-print-directory -k dsl16-checks || status=1; \
+	$(MAKE) --no-print-directory -k dsl16-checks survivor-proofs-dsl16 survivor-proofs-dsl16-fault || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_LOG_ECO); \
 	wait $$dsl16 || status=1; cat $(SIGNOFF_LOG_DSL16); \
 	exit $$status
@@ -733,7 +794,8 @@ CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top eco1-src front-eco1 front-dsl16
-CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault
+CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault \
+  survivor-proofs-dsl16 survivor-proofs-dsl16-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 

@@ -600,3 +600,41 @@ record.
   because ECO 1's front end and its mutants follow the top's in one lane:
   each prepares the flat top for its mutants' proofs in some 22 GB.
 
+
+10.6 The Derivative nassa_dsl16
+-------------------------------
+
+- The derivative misses its own targets of +5 ps at the tiles' stream
+  inputs. Sign-off reads setup +2.2 ps and hold +1.6 ps at the top (run
+  n22), and flat timing reads hold -7.3 ps at ``site_in_valid`` of column 1
+  at FF, with 82 ends below zero, all at stream inputs. The top's input
+  budgets count from a register whose clock path takes no common-path
+  credit with the tiles' pins, so the derates of the eight-column trunk
+  take some 20 ps more of the window between setup and hold than at twelve
+  tiles, and the tiles' views read hold at these inputs about 7 ps better
+  than flat timing does. Three approaches (repair margins, the clock's aims
+  and layers, the port buffers' cells; runs n4 to n21) left sign-off's
+  window at 4 to 6 ps. Until the tile keeps more hold in hand at its stream
+  inputs (section 15.11 of the Design Specification derives 27 ps and more),
+  the chip must treat the derivative's stream inputs at FF as flat timing
+  gives them. The miss stands as a pending row of the project's own.
+- The derivative's mutants end at 25 of 30, one short of the bars. The five
+  survivors change no port in RTL simulation; a tool row stands for the
+  failure, with module proofs of the survivors that a proof can express.
+- The aims of the derivative's control region and gates (20 ps after the
+  tiles at SS, 16 ps at FF) and its placement density were set from runs
+  n12 to n15, not derived. The control region's plain registers, against
+  which the gates are judged, include the spine's spare flops, which widen
+  that group's spread to 39 ps at SS.
+- The ECO stage's last rule makes the port buffer of a stream pin that still
+  misses hold a BUFx4f RVT cell. In run n22 it changed six, those of
+  ``site_in_valid`` in columns 0 to 2.
+- The derivative is built from a copy of release 1.4's files with patches.
+  Its flow patch also changes two checks in the copy: the spare report takes
+  the leaves of one clock tree as one net, and the gate share counts sixteen
+  tiles. Its bench differs from ECO 1's in four places: sixteen tiles, the
+  ID and TILES, a longer extreme sweep so that every tile takes each extreme
+  site, and a wait for a saturated site in flight before the resets of the
+  saturation tests.
+- The CI time with the derivative's front end was not measured in this
+  release's session.

@@ -1497,6 +1497,24 @@ The spine registers of the reset, done and saturation chains are chained from
 column to column as before, so no register-to-register path spans more than
 one column pitch.
 
+The runs of the derivative (run record n1 to n22) set the tree and its
+repairs as follows, each change in the derivative's flow patch.
+
+- Clock nets are routed on M5 to M7. On M4 the taps of columns 0 to 3
+  crossed the crowded spine about 2 ps a repeater slower than the others.
+- The gated tap stands two repeaters below the control tap, and every gate
+  of ``clk`` keeps at least one delay cell (section 15.10).
+- The control region's and the gates' registers aim 20 ps after the tiles'
+  registers at SS and 16 ps after them at FF (release 1.4: 5 and 23 ps,
+  counting the allowance for global-route wires). The top's input budgets
+  count from these registers, and these aims put the tiles' stream inputs
+  between setup and hold in most columns.
+- The port buffers in front of the tiles' stream inputs are LVT, which
+  narrows the difference of their delays at SS and FF. The ECO stage keeps
+  the stream inputs out of its hold repair at 8 ps, repairs them at 2 ps
+  with 4 ps of setup kept, and makes the port buffer of a stream pin that
+  still misses hold a BUFx4f RVT cell where setup allows.
+
 15.5 Scan
 ---------
 
@@ -1549,6 +1567,55 @@ fabric side of ``u_cdc``, one ``clk`` cluster at each of ``u_cdc``,
 and one ``clk`` cluster at each of the eight columns' link registers. The
 17 clusters hold 289 spare cells, 2.3% of the top's own cells (about
 12,500 with them).
+
+15.9 Targets
+------------
+
+The derivative's limits are those of the top, locked for it, with its own
+throughput and die-area goals. Its targets and the checks that measure them
+are listed below. ``make dsl16-checks`` runs the project's own checks on the
+derivative, each with its fault case where it has one.
+
+=============================================  ==================  ================================
+Target                                         Limit               Check
+=============================================  ==================  ================================
+sign-off of ``nassa_dsl16``, tile as its       SIGNOFF PASS        sign-off
+macro (release 1.4's views)
+setup at SS, top and flat                      at least +5 ps      sign-off; ``flat-timing``
+hold at SS and FF, both modes, top and flat    at least +5 ps      sign-off; ``flat-timing``
+tile and spine registers about one mean        within 27 ps        ``clock-skew``
+``clk`` arrival
+each gate's registers against the control      within 15 ps at     ``gate-arrivals``
+region's plain registers                       SS and FF
+``fabric_clk`` port registers' spread at SS    at most 50 ps       ``gate-arrivals``
+hold buffers                                   at most 2,450       ``gate-arrivals``
+floorplan: two rows of eight, south row MX,    as section 15.3     ``check-floorplan``
+pins by edge, channels at most 10 um
+static IR drop, top's share                    at most 2.5%        sign-off
+power at the workload with sixteen tiles       reported            sign-off; ``power-split``
+SLVT share in total                            at most 32%         ``vt-share``
+flops behind a clock gate                      reported            ``gate-share``
+spare cells of the top's own cells, near       at least 2%         ``spare-report``
+every unit and along the spine, both domains
+scan chains shifting clean                     34 of 34            ``scan-shift-top``
+no unknown control output after reset          none                ``reset-x``
+write-answer window after a compute reset      section 15.6        ``reset-step``
+hand-off views named ``nassa_dsl16``           complete            ``handoff``
+workload throughput                            at least 166.6      sign-off's bench figure
+                                               sites/us
+site interval at each tile                     at most 108         sign-off's bench figure
+                                               cycles
+die area                                       at most 201,200     sign-off
+                                               um2
+release 1.4's tile, top and ECO'd top          equal by hash       release record
+=============================================  ==================  ================================
+
+CI runs the derivative's sign-off front end (lock, design and bench, with
+mutants) and its early check on the placed top.
+
+``make dsl16`` writes the derivative's GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and SDC, and ``make dsl16-checks`` runs the project's own
+checks on it, each with its fault case.
 
 15.10 Gate Offsets of Release 1.4
 ---------------------------------
@@ -1627,6 +1694,7 @@ Layout                          Hold in hand,       Over the tile's   Setup tigh
 release 1.3                     33.6 ps             23.6 ps           16.2 ps
 release 1.4                     36.5 ps             26.5 ps           24.0 ps
 derivative, run n4              42.1 ps             32.1 ps           49.3 ps
+derivative, run n22             54.0 ps             44.0 ps           33.6 ps
 ==============================  ==================  ================  ==================
 
 The derivation does not give 20 ps and 20 ps. For release 1.4's twelve tiles
@@ -1640,51 +1708,23 @@ follow the trunk, and the derivative's flow meets the stream inputs at the
 top instead (section 15.4 and the run record). The tile is not changed, and
 the integration notes list the difference among the known weaknesses.
 
-15.9 Targets
-------------
+15.12 Surviving Mutants
+-----------------------
 
-The derivative's limits are those of the top, locked for it, with its own
-throughput and die-area goals. Its targets and the checks that measure them
-are listed below. ``make dsl16-checks`` runs the project's own checks on the
-derivative, each with its fault case where it has one.
-
-=============================================  ==================  ================================
-Target                                         Limit               Check
-=============================================  ==================  ================================
-sign-off of ``nassa_dsl16``, tile as its       SIGNOFF PASS        sign-off
-macro (release 1.4's views)
-setup at SS, top and flat                      at least +5 ps      sign-off; ``flat-timing``
-hold at SS and FF, both modes, top and flat    at least +5 ps      sign-off; ``flat-timing``
-tile and spine registers about one mean        within 27 ps        ``clock-skew``
-``clk`` arrival
-each gate's registers against the control      within 15 ps at     ``gate-arrivals``
-region's plain registers                       SS and FF
-``fabric_clk`` port registers' spread at SS    at most 50 ps       ``gate-arrivals``
-hold buffers                                   at most 2,450       ``gate-arrivals``
-floorplan: two rows of eight, south row MX,    as section 15.3     ``check-floorplan``
-pins by edge, channels at most 10 um
-static IR drop, top's share                    at most 2.5%        sign-off
-power at the workload with sixteen tiles       reported            sign-off; ``power-split``
-SLVT share in total                            at most 32%         ``vt-share``
-flops behind a clock gate                      reported            ``gate-share``
-spare cells of the top's own cells, near       at least 2%         ``spare-report``
-every unit and along the spine, both domains
-scan chains shifting clean                     34 of 34            ``scan-shift-top``
-no unknown control output after reset          none                ``reset-x``
-write-answer window after a compute reset      section 15.6        ``reset-step``
-hand-off views named ``nassa_dsl16``           complete            ``handoff``
-workload throughput                            at least 166.6      sign-off's bench figure
-                                               sites/us
-site interval at each tile                     at most 108         sign-off's bench figure
-                                               cycles
-die area                                       at most 201,200     sign-off
-                                               um2
-release 1.4's tile, top and ECO'd top          equal by hash       release record
-=============================================  ==================  ================================
-
-CI runs the derivative's sign-off front end (lock, design and bench, with
-mutants) and its early check on the placed top.
-
-``make dsl16`` writes the derivative's GDS, LEF, Liberty at SS and FF,
-netlist, SPEF and SDC, and ``make dsl16-checks`` runs the project's own
-checks on it, each with its fault case.
+The sign-off command's draw of mutants over the derivative leaves five of
+thirty alive, one more than its bar allows, and it does not try survivors of
+a design this large for differences that no output uses. Four are proved
+equal at their modules' outputs on miters of the module and its mutant
+(``make survivor-proofs-dsl16``): 0 (``dim_return[3]`` of the sequencer),
+5 (a fit term of the tile's saturation flag, under the rule that a finished
+bank is held until its release), 23 (``direction_beat[1]`` set with a
+header, which the last local beat clears before any use) and 27 (an
+accumulator write that no longer waits for ``operand_valid``, proved behind
+the tile's own sequencer, which holds no target of that color and spin
+across a stall). Mutant 12 clocks one accumulator register on the falling
+edge of ``clk``. In zero-delay simulation that register takes the same sum
+half a cycle early, and the only reader that samples it in that half is the
+renormalizer when the tile's reset starts in the cycle of its second stage;
+the difference then shows only in bit 32 of that tile's result word while
+``site_out_valid`` is 0, which the interface leaves undefined. A bench that
+checks only transferred beats cannot catch it, and static timing would.

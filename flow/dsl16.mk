@@ -25,8 +25,11 @@ DSL16_TILE_KEEP = $(addprefix -o build/,nassa_tile/final/nassa_tile.gds nassa_ti
   nassa_tile/stamps/final nassa_tile/stamps/views nassa_tile/route/nassa_tile.odb nassa_tile/synth/nassa_tile.v \
   nassa_tile/place/nassa_tile.odb)
 
-# $(call dsl16_make,TARGETS): make in the copy
-dsl16_make = $(MAKE) --no-print-directory -C $(DSL16_PROJ) $(DSL16_TILE_KEEP) THREADS=$(THREADS) $(1)
+# $(call dsl16_make,TARGETS): make in the copy. The copy lies outside the
+# checkout, so the hand-off manifest takes the commit and state from this
+# project's repository.
+dsl16_make = GIT_DIR=$(abspath .git) GIT_WORK_TREE=$(abspath .) \
+  $(MAKE) --no-print-directory -C $(DSL16_PROJ) $(DSL16_TILE_KEEP) THREADS=$(THREADS) $(1)
 
 .PHONY: dsl16-src dsl16-synth dsl16-place dsl16 dsl16-checks dsl16-report front-dsl16 early-dsl16
 
@@ -75,3 +78,10 @@ early-dsl16: $(DSL16_DESIGN)
 bumps-dsl16: $(DSL16_DESIGN) $(TILE_FINAL)/nassa_tile.lef
 	$(call dsl16_make,place-top)
 	$(PYTHON) $(FLOW_DIR)/top_bumps.py $(DSL16_OUT)/place/nassa_dsl16.def signoff/nassa_dsl16.toml
+
+# Layout picture of the derivative
+.PHONY: pictures-dsl16
+pictures-dsl16: $(FLOW_DIR)/gds_picture.py
+	mkdir -p $(IMAGE_DIR)
+	$(PYTHON) $(FLOW_DIR)/gds_picture.py $(DSL16_FINAL)/nassa_dsl16.gds $(IMAGE_DIR)/nassa_dsl16_routed.png \
+	  --width 1600 --top-metal M7

@@ -520,6 +520,54 @@ give the figure.
      - 644.5 x 219.2 um die
      - `r1_4_release.rst`_
 
+   * - n1, n2
+     - nassa_dsl16
+     - a0170ce (trial, before the plan's review)
+     - global route at the release's and at the derivative's region sizes
+     - -
+     - -
+     - -
+     - 54, then 0
+     - not run
+     - 855.4 x 219.2, then 857.1 x 219.8 um die
+     - `n1_dsl16.rst`_
+
+   * - n3 to n21
+     - nassa_dsl16
+     - 5a78692 (flow patch of each attempt)
+     - attempts at the tiles' stream inputs and the gate offsets (see the record)
+     - see record
+     - -
+     - see record
+     - 0
+     - not run
+     - 857.1 x 219.8 um die
+     - `n1_dsl16.rst`_
+
+   * - n10
+     - nassa_dsl16
+     - 5a78692 (flow patch of n10)
+     - whole sign-off run: 28 passed, mutants 25 of 30, record had no row
+     - +2.1
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 857.1 x 219.8 um die
+     - `n1_dsl16.rst`_
+
+   * - n22
+     - nassa_dsl16
+     - 5a78692
+     - record run with ``--record``, own checks (see the record)
+     - +2.2
+     - 0
+     - +1.6
+     - 0
+     - see record
+     - 857.1 x 219.8 um die
+     - `n1_dsl16.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -542,3 +590,4 @@ give the figure.
 .. _t12_spares.rst: t12_spares.rst
 .. _e1_eco1.rst: e1_eco1.rst
 .. _r1_4_release.rst: r1_4_release.rst
+.. _n1_dsl16.rst: n1_dsl16.rst
