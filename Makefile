@@ -591,7 +591,7 @@ survivor-proofs-dsl16:
 	for pair in $(DSL16_SURVIVORS); do \
 	  IFS=: read -r number harness <<< "$$pair"; \
 	  for task in proof reach; do \
-	    run=dsl16_mutant_$${number}_$$task; \
+	    run=mutant_$${number}_$$task; \
 	    $(call sby_task_dsl16,$$harness,$$number,$$task,$$run); \
 	    printf '%-24s %-20s %-8s %6s s\n' $$run $$harness $$status $$seconds | tee -a $(DSL16_PROOF_DIR)/summary.new; \
 	    [ $$status = PASS ] || { grep "summary:\|ERROR" $(DSL16_PROOF_DIR)/$$run.log | tail -5 || true; failed=1; }; \
@@ -605,7 +605,7 @@ survivor-proofs-dsl16-fault:
 	@mkdir -p $(DSL16_PROOF_DIR)
 	@for fault in $(DSL16_SURVIVOR_FAULTS); do \
 	  IFS=: read -r harness mutant task <<< "$$fault"; \
-	  run=dsl16_$${harness}_mutant_$${mutant}_$$task; \
+	  run=$${harness}_mutant_$${mutant}_$$task; \
 	  $(call sby_task_dsl16,$$harness,$$mutant,$$task,$$run); \
 	  [ $$status = FAIL ] || { echo "survivor-proofs-dsl16-fault: $$run ended in $$status, not FAIL"; exit 1; }; \
 	  grep -q "failed assertion .*outputs_equal" $(DSL16_PROOF_DIR)/$$run.log || \

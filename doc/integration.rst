@@ -73,6 +73,23 @@ Column              Content
                     when the checkout had uncommitted changes
 ==================  ============================================================
 
+1.1 The Derivative nassa_dsl16
+------------------------------
+
+The derivative ``nassa_dsl16`` (Design Specification, section 15) is a
+second macro of the same engine, with sixteen tiles and ECO 1's function.
+``make dsl16`` builds it, and its ``make dsl16-checks`` writes its hand-off
+files into the derivative's build folder (``handoff/nassa_dsl16``), the same
+set as the top's under the name ``nassa_dsl16``, and checks them. Its tile is
+release 1.4's, the same master and the same GDS cell, so both macros can
+stand on one chip. Its outline is 857.088 x 219.78 um (188,370.8 um2), its
+stream pins lie on the north and south edges in line with its sixteen
+tiles, and its ports are listed in the interface specification, section 10.
+Its clock insertions, the mean arrival at the registers that time its ports
+(run n22), are ``clk`` 617 ps at SS and 408 ps at FF, and ``fabric_clk``
+158 ps and 87 ps. It takes 236.59 mW at the workload at TT, 338 mA at
+0.7 V.
+
 2. Clocks and Resets
 ====================
 

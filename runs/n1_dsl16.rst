@@ -3,9 +3,9 @@
    n1_dsl16.rst : the derivative nassa_dsl16, runs n1 to n22
    ===========================================================================
 
-=====================================
+======================================
 Derivative nassa_dsl16: Runs n1 to n22
-=====================================
+======================================
 
 The derivative ``nassa_dsl16`` has sixteen tiles in two rows of eight, on
 release 1.4's tile, with ECO 1's function in its RTL (Nassa-DSL Design
@@ -118,3 +118,57 @@ these pins then cost setup at SS about 1.6 times what it gave at FF.
      - the port buffer made BUFx4f RVT
      - sign-off slack PASS, setup +2.2 ps, hold +1.6 ps; ``gate-arrivals``
        PASS
+
+3. Record Run n22
+=================
+
+Run n22 is run n21's flow at commit 5a78692, built by ``make dsl16`` in the
+project's own build (its DEF equals run n21's), and judged by ``signoff run
+--record`` and ``make dsl16-checks``. Release 1.4's tile, top and ECO'd top,
+built in the same session from the release's files, equal the release
+run's clean clone by DEF, netlist, LEF, Liberty and GDS records (the GDS
+hashed without its dates by ``flow/gds_hash.py``).
+
+The sign-off command's verdict was SIGNOFF OPEN: every check passed but the
+mutants, 25 of 30 of the ``all`` draw against 26 needed, which stand as a
+tool row (specification, section 15.12). Its figures are below.
+
+=============================  ====================================
+Figure                         Run n22
+=============================  ====================================
+setup at SS, worst             +2.2 ps
+hold at FF, worst              +1.6 ps
+bench throughput               166.65 sites/us, site interval 108
+die area                       188,370.8 um2
+static IR drop                 1.33 % VDD, 1.48 % VSS
+power at the workload, TT      236.59 mW
+=============================  ====================================
+
+The project's own checks gave the results below. Each fault case failed as
+it must.
+
+============================  ========================================================  =======
+Check                         Result                                                    Verdict
+============================  ========================================================  =======
+``check-floorplan``           16 tiles, south row MX, channels 5.184 um, pins by edge    pass
+``vt-share``                  13.9 % SLVT of 595,908 cells                               pass
+``gate-share``                82.1 % of 118,185 flops behind a gate, 16 tiles           pass
+``scan-shift-top``            34 chains shift clean                                      pass
+``reset-x``                   no unknown control output after reset                      pass
+``reset-step``                255 runs, the write window at 29 and 30 cycles            pass
+``clock-skew``                17.1 ps at SS and 7.7 ps at FF, worst column              pass
+``gate-arrivals``             gates 11.0 ps at SS, 9.4 ps at FF; 2,108 hold buffers;     pass
+                              ``fabric_clk`` spread 10.9 ps
+``spare-report``              289 spare cells in 17 clusters, 2.05 % of 14,068 cells    pass
+``handoff``                   every file and check of both folders                       pass
+``port-margins``              hold to keep in hand 54.0 ps, setup 33.6 ps (section      pass
+                              15.11)
+``flat-timing``               setup +196.1 ps across the tiles' edge, hold -7.3 ps at   fail
+                              ``site_in_valid`` of column 1, 82 ends
+``survivor-proofs-dsl16``     mutants 0, 5, 23 and 27 equal at their modules             pass
+============================  ========================================================  =======
+
+Flat timing's miss and the +5 ps targets stand as the pending row
+``dsl16:slack_at_least_5_ps``. Flat timing reads the stream inputs' hold
+6.6 ps worse than the flow's final report, which times the tiles by their
+views.

@@ -44,6 +44,32 @@ both levels as one design.
 | scan chains | 4 per tile, 2N+2 at the top, full scan | all 26 chains of the ECO'd top shift clean, the used spare flops included | `make scan-shift-top` on the ECO'd top |
 | saturation interrupt | as the interface specification, section 9 | every saturated site within its delay bound (10.9 to 21.0 ns against 31.3 ns); both new bench runs pass | ECO 1's bench |
 
+## The derivative nassa_dsl16
+
+`nassa_dsl16` is a second macro with sixteen tiles in two rows of eight, on
+release 1.4's tile, with ECO 1's function in its RTL, an ID of 0x4E445336
+and a TILES register (Design Specification, section 15; interface
+specification, section 10). `make dsl16` builds it from release 1.4's files
+and the patches in `dsl16/`. Its figures come from run n22 at commit
+5a78692 ([runs/n1_dsl16.rst](runs/n1_dsl16.rst)).
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, the mutants open (tool row, 25 of 30) | sign-off |
+| setup at SS, top and flat | at least +5 ps | top +2.2 ps; flat +196.1 ps across the tiles' edge | sign-off, `make flat-timing` |
+| hold at SS and FF, top and flat | at least +5 ps | top +1.6 ps; flat -7.3 ps at `site_in_valid` of column 1 | sign-off, `make flat-timing` |
+| throughput, site interval | at least 166.6 sites/us, 108 cycles | 166.65 sites/us, 108 | sign-off bench figures |
+| die area | at most 201,200 um2 | 188,370.8 um2 (857.088 x 219.78 um) | sign-off goals |
+| tile and spine registers, one mean clk arrival | within 27 ps | 17.1 ps at SS, 7.7 ps at FF, worst column (column 0) | `make clock-skew` |
+| gates against the control region's plain registers | within 15 ps at SS and FF | 11.0 ps at SS, 9.4 ps at FF, worst gate | `make gate-arrivals` |
+| `fabric_clk` port registers, spread at SS | at most 50 ps | 10.9 ps | `make gate-arrivals` |
+| hold buffers | at most 2,450 | 2,108 | `make gate-arrivals` |
+| static IR drop, top's share | at most 2.5 % | 1.33 % VDD, 1.48 % VSS, with the tiles' current | sign-off ir |
+| SLVT share in total | at most 32 % | 13.9 % of 595,908 cells | `make vt-share` |
+| spare cells of the top's own cells | at least 2 %, every unit and the spine | 289 in 17 clusters, 2.05 % of 14,068 cells, both domains, at every unit and each column | `make spare-report` |
+| scan chains | 34, shifting clean | all 34 | `make scan-shift-top` |
+| power at the workload, sixteen tiles | reported | 236.59 mW with the tiles (14.55 mW each), the top's own logic 3.73 mW | sign-off power |
+
 ## State
 
 **Release 1.4 with ECO 1 is commit 40c905e. Signed off: SIGNOFF PASS at
@@ -56,6 +82,15 @@ check passing and every fault case failing as it must, on release 1.4 and
 on the ECO'd top. The clean clone's layouts equal the record runs' (t19,
 d19, e7) by hash. [runs/r1_4_release.rst](runs/r1_4_release.rst) holds the
 verdict tables.
+
+**The derivative nassa_dsl16 is built and checked, not yet released.** Its
+record run n22 at commit 5a78692 gives SIGNOFF OPEN: every check passes but
+the mutants (25 of 30, one short), whose survivors change no port that the
+interface defines (a tool row, with module proofs). Every own check passes
+on it but flat timing, which reads hold -7.3 ps at the tiles' stream inputs,
+and its +5 ps targets are missed (a row of the project's own,
+[runs/n1_dsl16.rst](runs/n1_dsl16.rst)). Release 1.5, with `make signoff`
+from a clean clone over all four configurations, is not run yet.
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -76,6 +111,12 @@ follows the top's in one lane for memory ([tools/README.rst](tools/README.rst)).
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
 
+- The derivative's mutants: 25 of 30 caught; four survivors are proved
+  equal at their modules and the fifth shows only in a result word while
+  its valid is 0 (a tool row).
+- The derivative's +5 ps targets: top setup +2.2 ps and hold +1.6 ps, flat
+  hold -7.3 ps at the tiles' stream inputs.
+
 ## Releases
 
 - Release 1.4 with ECO 1: commit 40c905e ([runs/r1_4_release.rst](runs/r1_4_release.rst)).
@@ -88,16 +129,18 @@ section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command's front-end checks with coverage and mutants at both levels and at
-ECO 1 (its patch applied to a copy), the tile flow through placement,
+ECO 1 (its patch applied to a copy), with mutants at the derivative (its
+sources made by `make dsl16-src`), the tile flow through placement,
 equivalence of the placed tile with its RTL, the early checks at both
 levels, and the project's own checks that need no routed layout, each also
 seen to fail on a bad input.
 
-`make signoff` takes both levels and ECO 1 from the committed files to GDS,
-runs the whole sign-off command at each of the three
+`make signoff` takes both levels, ECO 1 and the derivative from the
+committed files to GDS, runs the whole sign-off command at each of the four
 (`SIGNOFF_FLAGS=--release` for the release bars), then every own check and
-its fault case on release 1.4 and on the ECO'd top. `make eco1` alone makes
-ECO 1 on release 1.4's top. `make help` lists the other targets.
+its fault case on release 1.4, on the ECO'd top and on the derivative. `make
+eco1` alone makes ECO 1 on release 1.4's top, and `make dsl16` the
+derivative. `make help` lists the other targets.
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
