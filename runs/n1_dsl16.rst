@@ -25,7 +25,11 @@ sequencer's cells along the spine of columns 1 to 3, and global routing
 ended with 54 overflows, its tightest gcell 113% full at column 2. A 17.28 um
 control region and a 7.56 um spine (run n2) routed with no overflow, the
 tightest gcell at 96%. The die is 857.088 x 219.78 um (188,371 um2, goal
-201,200 um2).
+201,200 um2). On the routed top of run n22, 212 nets cross a line 1 um east
+of the control region, within the 242 that half of the spine's 484
+horizontal tracks allow; the same count on release 1.4's routed top gives
+208. (The count takes every net with pins on both sides of the line, tiles
+at their centres, and differs in method from the 224 of run d08.)
 
 2. The Stream Inputs of the Tiles
 =================================
