@@ -1565,8 +1565,9 @@ units' centres (two ``fabric_clk`` clusters at ``u_ahb_regs``, one at the
 fabric side of ``u_cdc``, one ``clk`` cluster at each of ``u_cdc``,
 ``u_command``, ``u_config``, ``u_credits``, ``u_reset`` and ``u_sequencer``)
 and one ``clk`` cluster at each of the eight columns' link registers. The
-17 clusters hold 289 spare cells, 2.3% of the top's own cells (about
-12,500 with them).
+17 clusters hold 289 spare cells, 2.3% of the 12,500 or so cells that the
+top was expected to hold; the routed top of run n22 holds 14,068 cells, its
+2,108 hold buffers among them, so the spares are 2.05% of them.
 
 15.9 Targets
 ------------
