@@ -104,9 +104,10 @@ Open, in [signoff/pending](signoff/pending):
   (25 of 30); it ended in t20, where nothing failed under the row, which
   stays for the runs where it does not.
 
-CI alone on the machine, at commit bcc2aca: 26 steps passed in 2,363 s,
-over the 20 minutes aimed at because ECO 1's front end with its mutants
-follows the top's in one lane for memory ([tools/README.rst](tools/README.rst)).
+CI alone on the machine, at commit ad019b8: 31 steps passed in 3,700 s,
+over the 20 minutes aimed at because the front ends of the top, ECO 1 and
+the derivative, each with its mutants, follow one another in one lane for
+memory ([tools/README.rst](tools/README.rst)).
 
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
