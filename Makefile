@@ -740,7 +740,10 @@ front-top:
 # before the routed stage balance, which reads its extraction. The
 # preparation of a flat top for the mutants' proofs takes some 22 GB at twelve
 # tiles and more at sixteen, so each top's run starts once the one before has
-# judged its mutants; the own checks run beside them. An open or failed
+# judged its mutants. The own checks run beside them, those of ECO 1 and of
+# the derivative once the derivative's mutants are judged, since its flat
+# top's preparation, the ECO's run and a flat timing session together would
+# not fit the machine's 47 GB. An open or failed
 # verdict does not stop the own checks, but fails the target at the end.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
@@ -771,6 +774,7 @@ signoff:
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
 	$(call signoff_wait_mutants,$$eco,$(SIGNOFF_LOG_ECO)); \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl16.toml > $(SIGNOFF_LOG_DSL16) 2>&1 & dsl16=$$!; \
+	$(call signoff_wait_mutants,$$dsl16,$(SIGNOFF_LOG_DSL16)); \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
 	$(MAKE) --no-print-directory -k dsl16-checks survivor-proofs-dsl16 survivor-proofs-dsl16-fault || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_LOG_ECO); \
