@@ -568,6 +568,54 @@ give the figure.
      - 857.1 x 219.8 um die
      - `n1_dsl16.rst`_
 
+   * - t21
+     - tile
+     - 1e64450
+     - SIGNOFF PASS (make signoff with the release bars, release 1.5)
+     - +31.1
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 61.5 % of 9,824 um2
+     - `r1_5_release.rst`_
+
+   * - d21
+     - top
+     - 1e64450
+     - SIGNOFF PASS (make signoff with the release bars, release 1.5)
+     - +12.1
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_5_release.rst`_
+
+   * - e9
+     - top with ECO 1
+     - 1e64450
+     - SIGNOFF PASS (make signoff with the release bars, release 1.5)
+     - +9.6
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_5_release.rst`_
+
+   * - n23
+     - nassa_dsl16
+     - 1e64450
+     - SIGNOFF FAIL on mutants alone, 25 of 30 (make signoff with the release bars, release 1.5); flat hold -7.3 ps
+     - +2.2
+     - 0
+     - +1.6
+     - -
+     - 0
+     - 857.1 x 219.8 um die
+     - `r1_5_release.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -591,3 +639,4 @@ give the figure.
 .. _e1_eco1.rst: e1_eco1.rst
 .. _r1_4_release.rst: r1_4_release.rst
 .. _n1_dsl16.rst: n1_dsl16.rst
+.. _r1_5_release.rst: r1_5_release.rst
