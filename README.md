@@ -51,11 +51,12 @@ release 1.4's tile, with ECO 1's function in its RTL, an ID of 0x4E445336
 and a TILES register (Design Specification, section 15; interface
 specification, section 10). `make dsl16` builds it from release 1.4's files
 and the patches in `dsl16/`. Its figures come from run n22 at commit
-5a78692 ([runs/n1_dsl16.rst](runs/n1_dsl16.rst)).
+5a78692 ([runs/n1_dsl16.rst](runs/n1_dsl16.rst)); release 1.5's run n23
+repeated them on the same layout.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, the mutants open (tool row, 25 of 30) | sign-off |
+| sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN in run n22 (28 passed); SIGNOFF FAIL with the release bars in run n23 (29 passed), the mutants 25 of 30 under a tool row | sign-off |
 | setup at SS, top and flat | at least +5 ps | top +2.2 ps; flat +196.1 ps across the tiles' edge | sign-off, `make flat-timing` |
 | hold at SS and FF, top and flat | at least +5 ps | top +1.6 ps; flat -7.3 ps at `site_in_valid` of column 1 | sign-off, `make flat-timing` |
 | throughput, site interval | at least 166.6 sites/us, 108 cycles | 166.65 sites/us, 108 | sign-off bench figures |
@@ -83,14 +84,20 @@ on the ECO'd top. The clean clone's layouts equal the record runs' (t19,
 d19, e7) by hash. [runs/r1_4_release.rst](runs/r1_4_release.rst) holds the
 verdict tables.
 
-**The derivative nassa_dsl16 is built and checked, not yet released.** Its
-record run n22 at commit 5a78692 gives SIGNOFF OPEN: every check passes but
-the mutants (25 of 30, one short), whose survivors change no port that the
-interface defines (a tool row, with module proofs). Every own check passes
-on it but flat timing, which reads hold -7.3 ps at the tiles' stream inputs,
-and its +5 ps targets are missed (a row of the project's own,
-[runs/n1_dsl16.rst](runs/n1_dsl16.rst)). Release 1.5, with `make signoff`
-from a clean clone over all four configurations, is not run yet.
+**Release 1.5 is commit 1e64450: release 1.4 with ECO 1, unchanged, and the
+derivative nassa_dsl16, which is not signed off.** `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, beside the lock, ran
+13,436 s and exited 2: SIGNOFF PASS with `--release` at nassa_tile (run
+t21), nassa_dsl (d21) and nassa_dsl_eco1 (e9); **SIGNOFF FAIL at
+nassa_dsl16** (n23, 29 passed), on its mutants alone (25 of 30 against 26,
+under a tool row, which the release bars do not accept). Every own check
+passed and every fault case failed as it must, on release 1.4, the ECO'd top
+and the derivative, except the derivative's flat timing (hold -7.32 ps at
+the tiles' stream inputs). Every layout equals its record run's by hash
+(release 1.4's clean clone, and run n22 for the derivative).
+[runs/r1_5_release.rst](runs/r1_5_release.rst) holds the verdicts; the
+derivative's runs, failed attempts included, are in
+[runs/n1_dsl16.rst](runs/n1_dsl16.rst).
 
 Open, in [signoff/pending](signoff/pending):
 
@@ -101,8 +108,16 @@ Open, in [signoff/pending](signoff/pending):
   ([runs/e1_eco1.rst](runs/e1_eco1.rst)).
 - A tool row for the tile's mutants: mutant 21 is equivalent, but its proof
   did not end within the command's fixed CPU time in runs t19 and t20a
-  (25 of 30); it ended in t20, where nothing failed under the row, which
-  stays for the runs where it does not.
+  (25 of 30); it ended in t20 and t21, where nothing failed under the row,
+  which stays for the runs where it does not.
+- A tool row for the derivative's mutants (`nassa_dsl16:mutants:all`): 25
+  of 30 caught in runs n10, n22 and n23; four survivors are proved equal at
+  their modules (`make survivor-proofs-dsl16`) and the fifth shows only in
+  a result word while its valid is 0 (specification, section 15.12). This
+  row keeps nassa_dsl16 from SIGNOFF PASS.
+- The derivative's +5 ps targets (`dsl16:slack_at_least_5_ps`): top setup
+  +2.2 ps and hold +1.6 ps, flat hold -7.3 ps at the tiles' stream inputs,
+  after three approaches in runs n4 to n21.
 
 CI alone on the machine, at commit ad019b8: 31 steps passed in 3,700 s,
 over the 20 minutes aimed at because the front ends of the top, ECO 1 and
@@ -112,14 +127,9 @@ memory ([tools/README.rst](tools/README.rst)).
 The known weaknesses are listed in the Nassa-DSL Integration Notes,
 section 10, [Known Weaknesses](doc/integration.rst#known-weaknesses).
 
-- The derivative's mutants: 25 of 30 caught; four survivors are proved
-  equal at their modules and the fifth shows only in a result word while
-  its valid is 0 (a tool row).
-- The derivative's +5 ps targets: top setup +2.2 ps and hold +1.6 ps, flat
-  hold -7.3 ps at the tiles' stream inputs.
-
 ## Releases
 
+- Release 1.5: commit 1e64450, release 1.4 with ECO 1 and the derivative nassa_dsl16; SIGNOFF PASS at nassa_tile, nassa_dsl and nassa_dsl_eco1, SIGNOFF FAIL at nassa_dsl16 on its mutants ([runs/r1_5_release.rst](runs/r1_5_release.rst)).
 - Release 1.4 with ECO 1: commit 40c905e ([runs/r1_4_release.rst](runs/r1_4_release.rst)).
 - Release 1.3: commit f434028, SIGNOFF PASS at both levels ([runs/r1_3_release.rst](runs/r1_3_release.rst)).
 - Release 1.2: commit 13be4cc, SIGNOFF PASS at both levels, its recorded figures in 7d490a7 ([runs/r1_2_release.rst](runs/r1_2_release.rst)).
