@@ -119,7 +119,7 @@ Open, in [signoff/pending](signoff/pending):
   +2.2 ps and hold +1.6 ps, flat hold -7.3 ps at the tiles' stream inputs,
   after three approaches in runs n4 to n21.
 
-CI alone on the machine, at commit ad019b8: 31 steps passed in 3,700 s,
+CI alone on the machine, at release 1.5's commit 1e64450: 31 steps passed in 3,746 s,
 over the 20 minutes aimed at because the front ends of the top, ECO 1 and
 the derivative, each with its mutants, follow one another in one lane for
 memory ([tools/README.rst](tools/README.rst)).
