@@ -43,7 +43,6 @@ TOP_CONSTRAINTS  := $(filter-out %_views.sdc,$(wildcard constraints/nassa_dsl_*.
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/handoff.mk
--include flow/eco1.mk
 -include flow/dsl16.mk
 
 # Layout flow inputs follow the synthesis results
@@ -102,6 +101,23 @@ $(TOP_VIEWS_SDC): $(TOP_SDC) constraints/nassa_dsl_views.sdc
 	@mkdir -p $(@D)
 	awk -v flat=$(TOP_SDC) '/^source / { while ((getline line < flat) > 0) print line; next } { print }' \
 	  constraints/nassa_dsl_views.sdc > $@
+
+# ------------------------------------------------------------------------------
+# Top bench
+# ------------------------------------------------------------------------------
+# The top's bench is the locked bench with the saturation interrupt's tests
+# (Nassa-DSL Design Specification, section 14), kept as a patch on it.
+TOP_BENCH       := $(BUILD)/bench/top_tb.sv
+TOP_BENCH_PATCH := eco/eco1_tb.patch
+
+.PHONY: top-bench
+top-bench: $(TOP_BENCH)
+
+$(TOP_BENCH): tb/top_tb.sv $(TOP_BENCH_PATCH)
+	@mkdir -p $(@D)
+	cp tb/top_tb.sv $@.new
+	patch -s --no-backup-if-mismatch $@.new < $(TOP_BENCH_PATCH)
+	mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -722,7 +738,7 @@ $(BUILD)/nassa_tile/place/nassa_tile.def: $(TILE_PLACED_ODB)
 early-tile: $(TILE_EARLY_INPUT)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml --early $(TILE_EARLY_INPUT)
 
-early-top: $(TOP_EARLY_INPUT)
+early-top: $(TOP_EARLY_INPUT) $(TOP_BENCH)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --early $(TOP_EARLY_INPUT)
 
 front: front-tile front-top
@@ -730,25 +746,21 @@ front: front-tile front-top
 front-tile:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_tile.toml --only $(FRONT_CHECKS)
 
-front-top:
+front-top: $(TOP_BENCH)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/nassa_dsl.toml --only $(FRONT_CHECKS)
 
-# Both levels, ECO 1 and the derivative from the committed files to GDS, the
-# whole sign-off run of each, then the project's own checks with their fault
-# cases, on release 1.4's layouts, on the ECO'd top and on the derivative. The
-# tile's run must end before the others, whose levels check reads it, and
-# before the routed stage balance, which reads its extraction. The
-# preparation of a flat top for the mutants' proofs takes some 22 GB at twelve
-# tiles and more at sixteen, so each top's run starts once the one before has
-# judged its mutants. The own checks run beside them, those of ECO 1 and of
-# the derivative once the derivative's mutants are judged, since its flat
-# top's preparation, the ECO's run and a flat timing session together would
-# not fit the machine's 47 GB. An open or failed
-# verdict does not stop the own checks, but fails the target at the end.
-# SIGNOFF_FLAGS=--release runs the release bars.
+# Both levels and the derivative from the committed files to GDS, the whole
+# sign-off run of each, then the project's own checks with their fault
+# cases, on the top's layouts and on the derivative. The tile's run must end
+# before the others, whose levels check reads it, and before the routed stage
+# balance, which reads its extraction. The preparation of a flat top for the
+# mutants' proofs takes some 22 GB at twelve tiles and more at sixteen, so
+# the derivative's run starts once the top's has judged its mutants, and the
+# own checks, whose flat timing sessions are large too, once the derivative's
+# has. An open or failed verdict does not stop the own checks, but fails the
+# target at the end. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_TOP   := $(BUILD)/signoff_nassa_dsl.log
-SIGNOFF_LOG_ECO   := $(BUILD)/signoff_nassa_dsl_eco1.log
 SIGNOFF_LOG_DSL16 := $(BUILD)/signoff_nassa_dsl16.log
 
 # $(call signoff_wait_mutants,PID,LOG): until that run has judged its mutants
@@ -758,11 +770,11 @@ signoff:
 	$(MAKE) --no-print-directory final-tile views-tile
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_tile.toml || status=1; \
-	$(MAKE) --no-print-directory final-top views-top eco1 dsl16 || exit 1; \
+	$(MAKE) --no-print-directory final-top views-top top-bench dsl16 || exit 1; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl.toml > $(SIGNOFF_LOG_TOP) 2>&1 & top=$$!; \
 	$(call signoff_wait_mutants,$$top,$(SIGNOFF_LOG_TOP)); \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl_eco1.toml > $(SIGNOFF_LOG_ECO) 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(SIGNOFF_LOG_TOP); \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl16.toml > $(SIGNOFF_LOG_DSL16) 2>&1 & dsl16=$$!; \
+	$(call signoff_wait_mutants,$$dsl16,$(SIGNOFF_LOG_DSL16)); \
 	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-faults check-routed-tile \
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
@@ -772,12 +784,8 @@ signoff:
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault gate-arrivals gate-arrivals-fault \
 	  handoff gate-share region-use power-split spare-report spare-report-fault port-margins port-margins-fault \
 	  LATENCY_NETLIST=$(TILE_FINAL)/nassa_tile.v || status=1; \
-	$(call signoff_wait_mutants,$$eco,$(SIGNOFF_LOG_ECO)); \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/nassa_dsl16.toml > $(SIGNOFF_LOG_DSL16) 2>&1 & dsl16=$$!; \
-	$(call signoff_wait_mutants,$$dsl16,$(SIGNOFF_LOG_DSL16)); \
-	$(MAKE) --no-print-directory -k eco1-checks eco1-report eco1-report-fault || status=1; \
+	wait $$top || status=1; cat $(SIGNOFF_LOG_TOP); \
 	$(MAKE) --no-print-directory -k dsl16-checks survivor-proofs-dsl16 survivor-proofs-dsl16-fault || status=1; \
-	wait $$eco || status=1; cat $(SIGNOFF_LOG_ECO); \
 	wait $$dsl16 || status=1; cat $(SIGNOFF_LOG_DSL16); \
 	exit $$status
 
@@ -786,8 +794,8 @@ signoff:
 # ------------------------------------------------------------------------------
 # Both syntheses and the tile's front end run first, then three lanes side by
 # side, each in its own make so that no job server reaches the layout flow.
-# ECO 1's front end and the derivative's follow the top's in the same lane,
-# since each prepares its flat top for the mutants' proofs in 22 GB or more.
+# The derivative's front end follows the top's in the same lane, since each
+# prepares its flat top for the mutants' proofs in 22 GB or more.
 # The derivative's sources are written first in lane 2, which starts long
 # before lane 1 reaches them.
 # The tile's mutants run alone because the sign-off command gives each
@@ -797,7 +805,7 @@ signoff:
 CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
-CI_LANE_1 := front-top eco1-src front-eco1 front-dsl16
+CI_LANE_1 := front-top front-dsl16
 CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault \
   survivor-proofs-dsl16 survivor-proofs-dsl16-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
@@ -873,9 +881,8 @@ help:
 	@echo "ci                     every CI step, counted"
 	@echo "views-tile views-top   LEF and Liberty views of each routed level"
 	@echo "handoff                hand-off files of both routed levels, checked"
-	@echo "signoff                both levels and ECO 1 to GDS, sign-off and own checks"
-	@echo "eco1                   ECO 1 on release 1.4's top, in metal alone"
-	@echo "eco1-checks            the own checks on the ECO'd top"
+	@echo "signoff                both levels and the derivative to GDS, sign-off and own checks"
+	@echo "top-bench              the top's bench: the locked bench with the saturation tests"
 	@echo "dsl16                  the derivative nassa_dsl16: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "dsl16-checks           the own checks on the derivative, with their fault cases"
 	@echo "port-margins           hold and setup at the tiles' stream and reset inputs, top and tile"

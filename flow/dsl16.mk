@@ -2,17 +2,18 @@
 # dsl16.mk : nassa_dsl16, the derivative with sixteen tiles
 # ==============================================================================
 # Specification, section 15. flow/dsl16_derive.py writes the derivative as a
-# project of its own in DSL16_PROJ: release 1.4's files with ECO 1's patches,
-# the derivative's patches (dsl16/) and the top level renamed nassa_dsl16.
+# project of its own in DSL16_PROJ: the top's files with the top bench's
+# saturation tests, the derivative's patches (dsl16/) and the top level
+# renamed nassa_dsl16.
 # The copy builds with its own Makefile into DSL16_BUILD, where the tile is a
-# link to this project's tile: release 1.4's tile, built here and never from
-# the copy, whose old-file options keep every tile stage as it is.
+# link to this project's tile, built here and never from the copy, whose
+# old-file options keep every tile stage as it is.
 
 DSL16_DIR      := $(BUILD)/dsl16
 DSL16_PROJ     := $(DSL16_DIR)/proj
 DSL16_BUILD    := $(DSL16_DIR)/build
 DSL16_DESIGN   := $(DSL16_DIR)/design.json
-DSL16_PATCHES  := $(sort $(wildcard eco/eco1_*.patch)) $(sort $(wildcard dsl16/*.patch))
+DSL16_PATCHES  := eco/eco1_tb.patch $(sort $(wildcard dsl16/*.patch))
 DSL16_OUT      := $(DSL16_BUILD)/nassa_dsl16
 DSL16_FINAL    := $(DSL16_OUT)/final
 DSL16_COPIED   := $(shell git ls-files Makefile design.json designs rtl tb tests model constraints flow tools \
@@ -39,7 +40,8 @@ $(DSL16_DIR)/src.sha256: FORCE
 	$(call content_stamp,$@,$(DSL16_PATCHES) $(DSL16_COPIED) $(FLOW_DIR)/dsl16_derive.py,)
 
 $(DSL16_DESIGN): $(DSL16_DIR)/src.sha256
-	$(PYTHON) $(FLOW_DIR)/dsl16_derive.py $(DSL16_PROJ) --design $@ $(addprefix --patch ,$(DSL16_PATCHES))
+	$(PYTHON) $(FLOW_DIR)/dsl16_derive.py $(DSL16_PROJ) --design $@ $(addprefix --patch ,$(DSL16_PATCHES)) \
+	  --bench tb/top_tb.sv
 	mkdir -p $(DSL16_BUILD)
 	ln -sfn $(abspath $(DSL16_BUILD)) $(DSL16_PROJ)/build
 	rm -rf $(DSL16_BUILD)/nassa_tile

@@ -3,24 +3,26 @@
 # dsl16_derive.py : sources of nassa_dsl16, made from release 1.4's files
 # ==============================================================================
 """Writes the derivative nassa_dsl16 (Nassa-DSL Design Specification, section
-15) as a project of its own, from the files that release 1.4 builds from.
+15) as a project of its own, from the files that the top builds from.
 
 The steps, in order:
 
-1. copy the release's RTL, bench, tests, model, constraints, flow, tool setup,
+1. copy the top's RTL, bench, tests, model, constraints, flow, tool setup,
    design descriptions and Makefile into the copy's folder, with the tile's
    and the derivative's sign-off configurations, which the hand-off check
    reads (ECO 1's own flow, the other configurations and the documents stay
    out);
-2. apply ECO 1's patches (eco/eco1_*.patch), so the copy carries ECO 1's
-   function;
-3. apply the derivative's patches (dsl16/*.patch): sixteen tiles, its ID and
-   TILES register, its bench and its flow settings;
-4. rename the top level: every file name and every word ``nassa_dsl`` not
+2. apply the patches in order: the top bench's saturation tests
+   (eco/eco1_tb.patch) to the locked bench, then the derivative's
+   (dsl16/*.patch): sixteen tiles, its ID and TILES register, its bench and
+   its flow settings;
+3. rename the top level: every file name and every word ``nassa_dsl`` not
    followed by a digit becomes ``nassa_dsl16``, so that the macro, its module,
    its views and its build folders carry the derivative's name;
-5. write a design description for sign-off beside the copy, whose RTL and
-   bench files name the copy as paths from the project's root.
+4. write a design description for sign-off beside the copy, whose RTL and
+   bench files name the copy as paths from the project's root; the bench is
+   the copy's patched top bench (--bench), since the project's own is
+   written into its build folder.
 
 The copy is then built with its own Makefile, from its own folder, and reads
 release 1.4's tile through a link (flow/dsl16.mk)."""
@@ -102,7 +104,9 @@ def main():
     parser.add_argument("--design", type=Path, required=True,
                         help="design description for sign-off, written beside the copy")
     parser.add_argument("--patch", type=Path, action="append", default=[],
-                        help="patch to apply, in order (ECO 1's first, then the derivative's)")
+                        help="patch to apply, in order (the top bench's first, then the derivative's)")
+    parser.add_argument("--bench", action="append", default=[],
+                        help="bench file of the copy, from the copy's root, in place of the design's")
     args = parser.parse_args()
 
     root = Path.cwd()
@@ -125,6 +129,8 @@ def main():
     if design.get("top") != NEW_NAME:
         sys.exit(f"dsl16_derive: the copy's top is {design.get('top')}, not {NEW_NAME}")
     prefix = str(args.copy).rstrip("/") + "/"
+    if args.bench:
+        design["bench"]["files"] = args.bench
     for name in design["files"] + design["bench"]["files"]:
         if not (args.copy / name).is_file():
             sys.exit(f"dsl16_derive: {name} is not in the copy {args.copy}")

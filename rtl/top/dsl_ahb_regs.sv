@@ -36,6 +36,7 @@ module dsl_ahb_regs (
   input  logic [31:0] copy_completed,
   input  logic [31:0] copy_saturated,
   input  logic        sweep_event,
+  input  logic        sat_event,
   input  logic        scan_en
 );
 
@@ -51,7 +52,7 @@ module dsl_ahb_regs (
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'd8;
   localparam logic [9:0] WORD_IRQ_STATUS = 10'd9;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E445331;
+  localparam logic [31:0] ID_VALUE = 32'h4E445333;
 
   // data phase states
   localparam logic [2:0] PHASE_IDLE   = 3'd0;
@@ -212,6 +213,26 @@ module dsl_ahb_regs (
   assign irq_write_enable = data_done & data_write & (data_word == WORD_IRQ_ENABLE) & data_strobe[0];
   assign irq_write_status = data_done & data_write & (data_word == WORD_IRQ_STATUS) & data_strobe[0];
 
+  // saturation, bit 1 of both registers
+  logic irq_enable_sat;
+  logic irq_status_sat;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      irq_enable_sat <= 1'b0;
+      irq_status_sat <= 1'b0;
+    end else begin
+      if (irq_write_enable) begin
+        irq_enable_sat <= ahb_wdata[1];
+      end
+      if (sat_event) begin
+        irq_status_sat <= 1'b1;
+      end else if (irq_write_status && ahb_wdata[1]) begin
+        irq_status_sat <= 1'b0;
+      end
+    end
+  end
+
   // a sweep-done event wins over a clearing write in the same cycle
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
@@ -229,7 +250,7 @@ module dsl_ahb_regs (
     end
   end
 
-  assign irq = irq_status & irq_enable;
+  assign irq = (irq_status & irq_enable) | (irq_status_sat & irq_enable_sat);
 
   // ===========================================================================
   // Read data
@@ -247,8 +268,8 @@ module dsl_ahb_regs (
       WORD_ISSUED:     read_value = copy_issued;
       WORD_COMPLETED:  read_value = copy_completed;
       WORD_SATURATED:  read_value = copy_saturated;
-      WORD_IRQ_ENABLE: read_value = {31'd0, irq_enable};
-      WORD_IRQ_STATUS: read_value = {31'd0, irq_status};
+      WORD_IRQ_ENABLE: read_value = {30'd0, irq_enable_sat, irq_enable};
+      WORD_IRQ_STATUS: read_value = {30'd0, irq_status_sat, irq_status};
       default:         read_value = 32'd0;
     endcase
   end

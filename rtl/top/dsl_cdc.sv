@@ -26,6 +26,7 @@ module dsl_cdc (
   output logic [31:0] copy_completed,
   output logic [31:0] copy_saturated,
   output logic        sweep_event,
+  output logic        sat_event,
   // compute side
   input  logic        clk,
   input  logic        core_reset,
@@ -46,6 +47,7 @@ module dsl_cdc (
   input  logic [31:0] saturated_count,
   input  logic        count_carry,
   input  logic        sweep_done,
+  input  logic        saturated_counting,
   input  logic        scan_en
 );
 
@@ -302,5 +304,42 @@ module dsl_cdc (
   assign copy_answer_toggle = bundle_copy[151];
   assign copy_answer_ok     = bundle_copy[152];
   assign sweep_event        = capture_q & bundle_copy[150];
+
+  // ===========================================================================
+  // Saturation event, compute to fabric beside the status bundle
+  // ===========================================================================
+  // Plain registers with enables, outside the bundle's gated groups. The
+  // holding register takes the pending bit at each capture, so the copy that
+  // carries it already counts the site; the copy follows the bundle's copy
+  // and its reset term.
+  logic sat_pending;
+  logic sat_hold;
+  logic sat_copy;
+
+  always_ff @(posedge clk) begin
+    if (compute_clear) begin
+      sat_pending <= 1'b0;
+    end else if (status_capture) begin
+      sat_pending <= saturated_counting;
+    end else if (saturated_counting) begin
+      sat_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_capture) begin
+      sat_hold <= sat_pending;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (copy_reset || core_reset_fabric) begin
+      sat_copy <= 1'b0;
+    end else if (copy_take) begin
+      sat_copy <= sat_hold;
+    end
+  end
+
+  assign sat_event = capture_q & sat_copy;
 
 endmodule

@@ -25,6 +25,7 @@ module dsl_credits #(
   output logic                 outstanding,
   output logic                 counting,
   output logic                 count_carry,
+  output logic                 saturated_counting,
   input  logic                 scan_en
 );
 
@@ -254,5 +255,8 @@ module dsl_credits #(
 
   assign counting    = (done_sum_q != 5'd0) | (|accepted_q) | (|carry_pending);
   assign count_carry = |carry_pending;
+
+  // SATURATED counts in the cycle after a nonzero step or a carry
+  assign saturated_counting = (saturated_sum_q != 5'd0) | carry_pending[2];
 
 endmodule

@@ -91,6 +91,7 @@ module nassa_dsl #(
   logic [31:0] copy_completed;
   logic [31:0] copy_saturated;
   logic        sweep_event;
+  logic        sat_event;
 
   dsl_ahb_regs u_ahb_regs (
     .fabric_clk        (fabric_clk),
@@ -126,6 +127,7 @@ module nassa_dsl #(
     .copy_completed    (copy_completed),
     .copy_saturated    (copy_saturated),
     .sweep_event       (sweep_event),
+    .sat_event         (sat_event),
     .scan_en           (scan_en)
   );
 
@@ -157,6 +159,7 @@ module nassa_dsl #(
   logic        outstanding;
   logic        counting;
   logic        count_carry;
+  logic        saturated_counting;
   logic [NUM_TILES-1:0] tile_done;
   logic [NUM_TILES-1:0] tile_saturated;
 
@@ -183,6 +186,7 @@ module nassa_dsl #(
     .copy_completed    (copy_completed),
     .copy_saturated    (copy_saturated),
     .sweep_event       (sweep_event),
+    .sat_event         (sat_event),
     .clk               (clk),
     .core_reset        (core_reset),
     .config_take_next  (config_take_next),
@@ -201,6 +205,7 @@ module nassa_dsl #(
     .completed_count   (completed_count),
     .saturated_count   (saturated_count),
     .count_carry       (count_carry),
+    .saturated_counting (saturated_counting),
     .sweep_done        (sweep_done),
     .scan_en           (scan_en)
   );
@@ -285,6 +290,7 @@ module nassa_dsl #(
     .outstanding     (outstanding),
     .counting        (counting),
     .count_carry     (count_carry),
+    .saturated_counting (saturated_counting),
     .scan_en         (scan_en)
   );
 

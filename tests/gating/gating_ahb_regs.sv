@@ -127,12 +127,22 @@ module gating_ahb_regs (
     .copy_completed    (copy_completed),
     .copy_saturated    (copy_saturated),
     .sweep_event       (sweep_event),
+    .sat_event         (1'b0),
     .scan_en           (1'b0)
   );
 
-  // every output in every cycle
+  // Every output in every cycle, but bit 1 of the read data. The saturation
+  // interrupt, which has no gate, adds bit 1 to IRQ_ENABLE and IRQ_STATUS and
+  // sets it in ID, so that bit alone differs from release 1.1 by design.
+  outputs_t release_11_compared;
+  outputs_t release_12_compared;
+
   always_comb begin
-    outputs_equal: assert (release_12 == release_11);
+    release_11_compared = release_11;
+    release_12_compared = release_12;
+    release_11_compared.ahb_rdata[1] = 1'b0;
+    release_12_compared.ahb_rdata[1] = 1'b0;
+    outputs_equal: assert (release_12_compared == release_11_compared);
   end
 
   // each gate's enable at 1 and at 0 out of reset, and its clock pulsing

@@ -53,7 +53,7 @@ module reset_step_tb;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h020;
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h024;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4E44_5331;
+  localparam logic [31:0] ID_VALUE        = 32'h4E44_5333;
   localparam logic [31:0] CONTROL_RESET   = 32'hFFFF_0001;
   localparam logic [31:0] LATTICE_RESET   = 32'h0707_0707;
   localparam logic [31:0] CREDIT_RESET    = 32'h0000_0003;
