@@ -510,6 +510,42 @@ reset-step-fault:
 	done
 
 # ------------------------------------------------------------------------------
+# Order of the synchronizers in the configuration crossing
+# ------------------------------------------------------------------------------
+# A module bench of the crossing and the configuration registers, whose
+# synchronizer model resolves in two or three edges, chosen per instance: a
+# fabric reset alone must never apply the last configuration write, for
+# every pair of latencies of the write toggle's and the link reset's
+# synchronizers. Each RTL copy with an order bug must fail it for its reason.
+CDC_ORDER_DIR   := $(BUILD)/cdc_order
+CDC_ORDER_TB    := tests/cdc_order/sync_latency.sv tests/cdc_order/cdc_order_tb.sv
+CDC_ORDER_RTL   := rtl/lib/lib_clock_gate.sv rtl/top/dsl_cdc.sv rtl/top/dsl_config.sv
+CDC_ORDER_BUGS  := toggle_clear take_block
+
+.PHONY: cdc-order cdc-order-fault
+cdc-order:
+	@mkdir -p $(CDC_ORDER_DIR)
+	@$(call sim4_cmd,cdc_order_tb,$(CDC_ORDER_RTL) $(CDC_ORDER_TB),,) > $(CDC_ORDER_DIR)/cdc_order.log 2>&1 || true
+	@grep "^FIGURE" $(CDC_ORDER_DIR)/cdc_order.log || true
+	@grep -q "CDC ORDER PASS" $(CDC_ORDER_DIR)/cdc_order.log || \
+	  { grep "^FAIL\|CDC ORDER" $(CDC_ORDER_DIR)/cdc_order.log | head -20 || tail -5 $(CDC_ORDER_DIR)/cdc_order.log; exit 1; }
+	@grep "CDC ORDER PASS" $(CDC_ORDER_DIR)/cdc_order.log
+
+cdc-order-fault:
+	@mkdir -p $(CDC_ORDER_DIR)
+	@for bug in $(CDC_ORDER_BUGS); do \
+	  copy=$(CDC_ORDER_DIR)/$$bug; \
+	  rm -rf $$copy; \
+	  $(PYTHON) tests/reset_step/break_reset.py $(TOP_DESIGN) $$copy --bug $$bug || exit 1; \
+	  $(call sim4_cmd,cdc_order_tb,$(addprefix $$copy/,$(CDC_ORDER_RTL)) $(CDC_ORDER_TB),,) > $$copy.log 2>&1 || true; \
+	  grep -q "CDC ORDER FAIL" $$copy.log || { echo "cdc-order-fault: $$bug passed"; exit 1; }; \
+	  grep "^FAIL" $$copy.log > $$copy.failures || true; \
+	  grep -qF -f $$copy/reason.txt $$copy.failures || \
+	    { echo "cdc-order-fault: $$bug did not fail on '$$(cat $$copy/reason.txt)'"; exit 1; }; \
+	  echo "cdc-order-fault: $$bug fails on '$$(cat $$copy/reason.txt)', as it must: $$(grep 'CDC ORDER FAIL' $$copy.log)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Module proofs of the top's surviving mutants
 # ------------------------------------------------------------------------------
 # Mutants 0, 1 and 6 of the top's draw survive the bench. Each is proved to
@@ -779,7 +815,7 @@ signoff:
 	  check-routed-tile-fault vt-share vt-share-fault stage-balance stage-balance-fault \
 	  stage-balance-routed stage-balance-routed-fault \
 	  latency-netlist latency-netlist-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault \
-	  reset-x reset-step reset-step-fault \
+	  reset-x reset-step reset-step-fault cdc-order cdc-order-fault \
 	  survivor-proofs survivor-proofs-fault gating-proofs gating-proofs-fault \
 	  flat-timing flat-timing-fault clock-skew clock-skew-fault gate-arrivals gate-arrivals-fault \
 	  handoff gate-share region-use power-split spare-report spare-report-fault port-margins port-margins-fault \
@@ -806,7 +842,8 @@ CI_DIR    := $(BUILD)/ci
 CI_GATES  := synth-tile synth-top place-tile
 CI_LANE_0 := synth-tile synth-top front-tile
 CI_LANE_1 := front-top front-dsl16
-CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault survivor-proofs survivor-proofs-fault \
+CI_LANE_2 := dsl16-src early-top early-dsl16 reset-x reset-step reset-step-fault cdc-order cdc-order-fault \
+  survivor-proofs survivor-proofs-fault \
   survivor-proofs-dsl16 survivor-proofs-dsl16-fault gating-proofs gating-proofs-fault
 CI_LANE_3 := place-tile check-tile-floorplan equiv-tile stage-balance stage-balance-fault vt-share vt-share-fault scan-shift scan-shift-fault latency-netlist latency-netlist-fault early-tile
 CI_STEPS  := $(CI_LANE_0) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
@@ -883,6 +920,7 @@ help:
 	@echo "handoff                hand-off files of both routed levels, checked"
 	@echo "signoff                both levels and the derivative to GDS, sign-off and own checks"
 	@echo "top-bench              the top's bench: the locked bench with the saturation tests"
+	@echo "cdc-order              fabric reset against synchronizers of two and three edges"
 	@echo "dsl16                  the derivative nassa_dsl16: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "dsl16-checks           the own checks on the derivative, with their fault cases"
 	@echo "port-margins           hold and setup at the tiles' stream and reset inputs, top and tile"

@@ -61,7 +61,7 @@ dsl16: $(DSL16_DESIGN) $(TILE_FINAL)/nassa_tile.lef
 DSL16_CHECKS := check-floorplan check-floorplan-faults vt-share vt-share-fault gate-share \
   scan-shift-top scan-shift-top-fault reset-x flat-timing flat-timing-fault clock-skew clock-skew-fault \
   gate-arrivals gate-arrivals-fault handoff spare-report spare-report-fault region-use power-split \
-  reset-step reset-step-fault port-margins port-margins-fault
+  reset-step reset-step-fault cdc-order cdc-order-fault port-margins port-margins-fault
 
 dsl16-checks: $(DSL16_DESIGN) $(TILE_FINAL)/nassa_tile.lef
 	$(call dsl16_make,-k $(DSL16_CHECKS) POWER_RUN=$(abspath $(BUILD)/signoff/nassa_dsl16))

@@ -116,10 +116,17 @@ module dsl_cdc (
   logic        copy_answer_toggle;
   logic        copy_answer_ok;
 
-  // request held until answered
+  // Request held until answered. The toggle is cleared by the registered
+  // clear alone, one fabric_clk cycle after fabric_link_reset rises. A
+  // fabric_clk cycle is longer than a clk cycle (Nassa-DSL Design
+  // Specification, section 2), so the cleared toggle passes its synchronizer
+  // no earlier than the link reset passes its own, and compute_clear blocks
+  // the take that the cleared toggle would otherwise start.
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n || fabric_clear) begin
+    if (fabric_clear) begin
       write_toggle    <= 1'b0;
+      write_pending_q <= 1'b0;
+    end else if (!fabric_rst_n) begin
       write_pending_q <= 1'b0;
     end else if (write_start) begin
       write_toggle    <= !write_toggle;

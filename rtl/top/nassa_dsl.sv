@@ -236,10 +236,17 @@ module nassa_dsl #(
     .scan_en        (scan_en)
   );
 
+  // Commands are accepted while the enable is 1 and the tile mask names a
+  // tile of the macro, so that no command waits for a tile that can never
+  // take its sites.
+  logic command_enable;
+
+  assign command_enable = enable & (|tile_mask[NUM_TILES-1:0]);
+
   dsl_command u_command (
     .clk              (clk),
     .core_reset       (core_reset),
-    .enable           (enable),
+    .enable           (command_enable),
     .config_take_next (config_take_next),
     .config_take      (config_take),
     .cmd_valid        (cmd_valid),

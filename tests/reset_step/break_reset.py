@@ -8,8 +8,9 @@ import json
 import pathlib
 import sys
 
-# Each bug replaces one line of one file and names the failure that the
-# reset-stepping bench must report for it.
+# Each bug replaces a few lines of one file and names the failure that the
+# reset-stepping bench (stale_answer, fabric_clear) or the crossing-order
+# bench (toggle_clear, take_block) must report for it.
 BUGS = {
     # a write cut by the compute reset takes its answer from the stale copy
     "stale_answer": (
@@ -24,6 +25,23 @@ BUGS = {
         "assign fabric_clear  = fabric_link_reset | core_reset_fabric;",
         "assign fabric_clear  = fabric_link_reset;",
         "after the reset ended",
+    ),
+    # the fabric reset clears the write toggle in the same edge as it sets
+    # the link reset, so the toggle's synchronizer can resolve first
+    "toggle_clear": (
+        "rtl/top/dsl_cdc.sv",
+        "    if (fabric_clear) begin\n      write_toggle    <= 1'b0;",
+        "    if (!fabric_rst_n || fabric_clear) begin\n      write_toggle    <= 1'b0;",
+        "the fabric reset changed LATTICE",
+    ),
+    # a configuration take is not blocked while the crossing is cleared
+    "take_block": (
+        "rtl/top/dsl_cdc.sv",
+        "& !take_q & !compute_clear;\n\n  always_ff @(posedge clk) begin\n    if (compute_clear) begin\n"
+        "      write_seen    <= 1'b0;\n      take_q        <= 1'b0;",
+        "& !take_q;\n\n  always_ff @(posedge clk) begin\n    if (compute_clear) begin\n"
+        "      write_seen    <= 1'b0;\n      take_q        <= config_take_next;",
+        "the fabric reset changed LATTICE",
     ),
 }
 
