@@ -1,19 +1,19 @@
 name,figure,value
 nassa_dsl,bench_site_interval_cycles,108
 nassa_dsl,bench_sites_per_us,124.98
-nassa_dsl,cell_area_um2,1526.48
+nassa_dsl,cell_area_um2,1533.66
 nassa_dsl,core_area_um2,140962
 nassa_dsl,die_area_um2,141310
-nassa_dsl,excepted_endpoints,856
+nassa_dsl,excepted_endpoints,860
 nassa_dsl,exceptions,8
-nassa_dsl,hold_slack_ns,0.009132
+nassa_dsl,hold_slack_ns,0.008642
 nassa_dsl,max_delays_ns,0.889
 nassa_dsl,period_ns,0.889
-nassa_dsl,power_mw,177.155
-nassa_dsl,setup_slack_ns,0.012118
-nassa_dsl,synth_cells,5619
-nassa_dsl,timed_endpoints,12178
-nassa_dsl,wire_length_um,96016
+nassa_dsl,power_mw,177.157
+nassa_dsl,setup_slack_ns,0.010629
+nassa_dsl,synth_cells,5646
+nassa_dsl,timed_endpoints,12198
+nassa_dsl,wire_length_um,97298.3
 nassa_dsl16,bench_site_interval_cycles,108
 nassa_dsl16,bench_sites_per_us,166.65
 nassa_dsl16,cell_area_um2,1783.21
