@@ -94,8 +94,10 @@ def main():
     if args.level == "nassa_dsl":
         domain = {}
         for cluster in clusters:
-            nets = {clock_of.get(n) for n in spares if n.startswith(cluster + "_sdfh")}
-            nets.discard(None)
+            # Leaves of one tree count as its root's net
+            nets = {re.sub(r"^clknet_(leaf_)?\d+_", "", clock_of.get(n) or "")
+                    for n in spares if n.startswith(cluster + "_sdfh")}
+            nets.discard("")
             if len(nets) != 1:
                 sys.exit(f"spare_report: cluster {cluster} has flops on {sorted(nets)}")
             domain[cluster] = "fabric_clk" if "fabric" in nets.pop() else "clk"
