@@ -367,13 +367,15 @@ gives its disposition.
        not place a write in the event's cycle; no run checked the delay
        bound.
      - serious
-     - The patched bench has the runs of specification 14.5; the meet run
-       measures the event's cycle and writes in the cycles before, at and
-       after it; a monitor checks the delay bound of every saturated site.
-     - ``eco1 test=sat`` (parts sat_set with the delay monitor, sat_clear,
-       sat_meet, sat_mask) and ``eco1 test=sat_resets`` (parts
+     - The top testbench's patch has the runs of specification 14.2; the
+       meet run measures the event's cycle and writes in the cycles before,
+       at and after it; a monitor checks the delay bound of every saturated
+       site.
+     - ``test=sat`` (parts sat_set with the delay monitor, sat_clear,
+       sat_meet, sat_mask) and ``test=sat_resets`` (parts
        sat_compute_reset, reset_traffic and first_access, each reset
-       alone); the sign-off command allows twelve runs to a bench
+       alone), at the top and the derivative; the sign-off command allows
+       twelve runs to a bench
    * - E4
      - Equivalence cannot match the five spare flops that the ECO uses by
        name, and a register written inside the bundle's gated group would
@@ -405,9 +407,10 @@ gives its disposition.
      - The plan lacked the [frozen] exceptions, fill, the abstract, the
        checks on the ECO'd top, coverage, mutants, CI and the record.
      - moderate
-     - Section 14.5 lists them.
+     - The ECO's sign-off configuration and make targets hold them.
      - ``nassa_dsl_eco1`` with ``--release``; own checks on the ECO'd top;
-       hash of the tile and of the top's LEF
+       hash of the tile and of the top's LEF (release 1.5's run e9, at
+       commit 1e64450)
    * - E8
      - Interface 7.5 did not say that a compute reset of a busy engine
        raises no sweep-done event, and nothing read IRQ_STATUS at a reset.

@@ -77,12 +77,13 @@ Column              Content
 ------------------------------
 
 The derivative ``nassa_dsl16`` (Design Specification, section 15) is a
-second macro of the same engine, with sixteen tiles and ECO 1's function.
+second macro of the same engine, with sixteen tiles and the saturation
+interrupt.
 ``make dsl16`` builds it, and its ``make dsl16-checks`` writes its hand-off
 files into the derivative's build folder (``handoff/nassa_dsl16``), the same
 set as the top's under the name ``nassa_dsl16``, and checks them. Its tile is
-release 1.4's, the same master and the same GDS cell, so both macros can
-stand on one chip. Its outline is 857.088 x 219.78 um (188,370.8 um2), its
+the top's, the same master and the same GDS cell, so both macros can stand
+on one chip. Its outline is 857.088 x 219.78 um (188,370.8 um2), its
 stream pins lie on the north and south edges in line with its sixteen
 tiles, and its ports are listed in the interface specification, section 10.
 Its clock insertions, the mean arrival at the registers that time its ports
@@ -514,7 +515,12 @@ record.
   unknowns, and steps the RTL only, in 273 runs a seed at two seeds. Three
   reset bugs tried in the crossing logic pass it, since none changes a port
   with minimum-length resets in zero-delay simulation (Design Specification,
-  section 12.1).
+  section 12.1). The missing block of a take in a clear is caught by the
+  crossing-order bench, whose synchronizers resolve in two or three edges
+  (``make cdc-order``, Design Specification, section 12.4). That bench
+  covers the configuration write's crossing alone, in its module bench, with
+  a fabric reset of the minimum length; the status request and the
+  saturation hold rest on reasoning.
 - The module proofs start both copies with every register at 0 and read the
   RTL, so a difference that would show only from other power-up values is
   not covered (Design Specification, section 12.2).
@@ -572,6 +578,10 @@ record.
 
 10.5 Release 1.4 and ECO 1
 --------------------------
+
+These items hold for release 1.4's macro with ECO 1 (commit 40c905e). From
+release 1.6 the saturation interrupt is part of the top's RTL, and ECO 1's
+scripts run at commit 1e64450 only.
 
 - ECO 1's setup at SS in mode func is 2.51 ps below release 1.4's (+9.60
   against +12.12 ps), over the 2 ps asked, while every other mode and
@@ -645,8 +655,13 @@ record.
   that group's spread to 39 ps at SS.
 - The ECO stage's last rule makes the port buffer of a stream pin that still
   misses hold a BUFx4f RVT cell. In run n22 it changed six, those of
-  ``site_in_valid`` in columns 0 to 2.
-- The derivative is built from a copy of release 1.4's files with patches.
+  ``site_in_valid`` in columns 0 to 2, and in run n32 none.
+- The ECO stage's sizing of the columns' tap ends counts sign-off's reading
+  of the stream pins as 6 ps worse for setup and 3 ps worse for hold than
+  its own. Both figures were measured on one layout (run n28), not derived,
+  and the sizes it chooses were judged by the stage's own timing, which read
+  column 4 some 8 ps better than sign-off in run n30.
+- The derivative is built from a copy of the top's files with patches.
   Its flow patch also changes two checks in the copy: the spare report takes
   the leaves of one clock tree as one net, and the gate share counts sixteen
   tiles. Its bench differs from ECO 1's in four places: sixteen tiles, the

@@ -10,11 +10,11 @@ Nassa-DSL Interface Specification
 1. Top Ports
 ============
 
-The top, ``nassa_dsl``, has the ports listed below, with N = NUM_TILES (16,
-or an even number from 12 to 16). Tile ``t`` is in row ``t div (N/2)`` (row 0
-north, row 1 south) at column ``t mod (N/2)``. Every stream is valid/ready: a
-beat transfers at a rising edge of ``clk`` at which valid and ready are both 1,
-and a source holds its beat until then.
+The top, ``nassa_dsl``, has the ports listed below, with N = NUM_TILES, 12
+in ``nassa_dsl`` and 16 in ``nassa_dsl16`` (section 10). Tile ``t`` is in
+row ``t div (N/2)`` (row 0 north, row 1 south) at column ``t mod (N/2)``.
+Every stream is valid/ready: a beat transfers at a rising edge of ``clk`` at
+which valid and ready are both 1, and a source holds its beat until then.
 
 =========================  ===  =========  ============  ====================================
 Port                       Dir  Width      Clock         Function
@@ -131,9 +131,18 @@ Bits        Field
 [65:64]     parity: 0 all, 1 even, 2 odd, 3 all
 ==========  ====================================
 
-``cmd_ready`` is 0 while the queue holds four commands, while the engine is
-disabled, for two cycles when a configuration write is decided, and in
-reset or flush.
+Commands wait in order in a queue of four entries. The sequencer takes the
+next command for its setup while it walks the current one, so up to six
+commands are outstanding, four in the queue, one in setup and one in the
+walk. The sequencer can still hold the last site of the command before,
+waiting for its hand-out.
+
+``cmd_ready`` is 0 while the queue holds four commands, while the enable
+(CONTROL[0]) is 0 or the tile mask (CONTROL[31:16]) names no tile of the
+macro, for two cycles when a configuration write is decided, and in reset
+(section 5). A CONTROL write whose mask names no tile is answered as any
+other, and the engine then stays idle, with commands held at the port, until
+a mask names a tile.
 
 5. Site Requests
 ================
@@ -146,8 +155,16 @@ the store must answer a request within about 180 cycles.
 
 When ``site_flush`` is 1 the store must drop every request of this engine
 that it has not finished and every partial site, and it must not offer any
-beat of them after ``site_flush`` falls. ``site_flush`` stays 1 for at least
-16 cycles after the compute reset is released.
+beat of them after ``site_flush`` falls.
+
+``cmd_ready`` and ``site_req_valid`` are 0 from at most 7 cycles of ``clk``
+after ``rst_n`` falls, and commands and requests accepted before then are
+dropped. The tiles accept beats and send results until ``site_flush`` rises
+with their reset, at the (N/2 + 6)th edge of ``clk`` after ``rst_n`` falls
+or the one after it (the 12th or 13th at N = 12, the 14th or 15th at
+N = 16). ``site_flush`` then stays 1 until the compute logic leaves reset,
+22 + N/2 cycles after ``rst_n`` rises (section 8.3), and ``site_in_ready``
+and ``site_out_valid`` are 0 while it is 1.
 
 6. Scan
 =======
@@ -176,32 +193,34 @@ The fields of every word are listed below. A field marked reserved reads 0,
 and a write to it is ignored. The reset value is the one that a read returns
 after both resets.
 
-=======  ===========  =======  ==========================================  ======  ==========
-Offset   Register     Bits     Field                                       Access  Reset
-=======  ===========  =======  ==========================================  ======  ==========
-0x000    ID           [31:0]   identification                              RO      0x4E445331
-0x004    CONTROL      [0]      enable                                      RW      1
-0x004    CONTROL      [15:1]   reserved                                    RO      0
-0x004    CONTROL      [31:16]  tile mask, bit 16+t for tile t              RW      0xFFFF
-0x008    LATTICE      [7:0]    LX - 1                                      RW      0x07
-0x008    LATTICE      [15:8]   LY - 1                                      RW      0x07
-0x008    LATTICE      [23:16]  LZ - 1                                      RW      0x07
-0x008    LATTICE      [31:24]  LT - 1                                      RW      0x07
-0x00C    CREDIT       [2:0]    CREDIT_LIMIT, 1 to 4                        RW      3
-0x00C    CREDIT       [31:3]   reserved                                    RO      0
-0x010    STATUS       [0]      busy                                        RO      0
-0x010    STATUS       [1]      queue full                                  RO      0
-0x010    STATUS       [2]      write pending, reads 0 (section 7.4)        RO      0
-0x010    STATUS       [31:3]   reserved                                    RO      0
-0x014    ISSUED       [31:0]   sites handed out since the compute reset    RO      0
-0x018    COMPLETED    [31:0]   sites completed since the compute reset     RO      0
-0x01C    SATURATED    [31:0]   completed sites with the saturation flag    RO      0
-0x020    IRQ_ENABLE   [0]      sweep done                                  RW      0
-0x020    IRQ_ENABLE   [31:1]   reserved                                    RO      0
-0x024    IRQ_STATUS   [0]      sweep done                                  W1C     0
-0x024    IRQ_STATUS   [31:1]   reserved                                    RO      0
-0x028    reserved     [31:0]   every word from 0x028 to 0xFFC              RO      0
-=======  ===========  =======  ==========================================  ======  ==========
+=======  ===========  =======  ============================================================  ======  ==========
+Offset   Register     Bits     Field                                                         Access  Reset
+=======  ===========  =======  ============================================================  ======  ==========
+0x000    ID           [31:0]   identification                                                RO      0x4E445333
+0x004    CONTROL      [0]      enable                                                        RW      1
+0x004    CONTROL      [15:1]   reserved                                                      RO      0
+0x004    CONTROL      [31:16]  tile mask, bit 16+t for tile t                                RW      0xFFFF
+0x008    LATTICE      [7:0]    LX - 1                                                        RW      0x07
+0x008    LATTICE      [15:8]   LY - 1                                                        RW      0x07
+0x008    LATTICE      [23:16]  LZ - 1                                                        RW      0x07
+0x008    LATTICE      [31:24]  LT - 1                                                        RW      0x07
+0x00C    CREDIT       [2:0]    CREDIT_LIMIT, 1 to 4                                          RW      3
+0x00C    CREDIT       [31:3]   reserved                                                      RO      0
+0x010    STATUS       [0]      busy                                                          RO      0
+0x010    STATUS       [1]      queue full: four commands wait in the queue                   RO      0
+0x010    STATUS       [2]      write pending, reads 0 (section 7.4)                          RO      0
+0x010    STATUS       [31:3]   reserved                                                      RO      0
+0x014    ISSUED       [31:0]   site requests accepted by the store since the compute reset   RO      0
+0x018    COMPLETED    [31:0]   sites completed since the compute reset                       RO      0
+0x01C    SATURATED    [31:0]   completed sites with the saturation flag                      RO      0
+0x020    IRQ_ENABLE   [0]      sweep done                                                    RW      0
+0x020    IRQ_ENABLE   [1]      saturation (section 9)                                        RW      0
+0x020    IRQ_ENABLE   [31:2]   reserved                                                      RO      0
+0x024    IRQ_STATUS   [0]      sweep done                                                    W1C     0
+0x024    IRQ_STATUS   [1]      saturation (section 9)                                        W1C     0
+0x024    IRQ_STATUS   [31:2]   reserved                                                      RO      0
+0x028    reserved     [31:0]   every word from 0x028 to 0xFFC                                RO      0
+=======  ===========  =======  ============================================================  ======  ==========
 
 Bits 16+N to 31 of CONTROL name no tile (bits 28 to 31 at N = 12). They are
 stored and read back as written and have no other effect, but a write that
@@ -233,7 +252,21 @@ A write to IRQ_ENABLE or IRQ_STATUS acts only if it writes byte 0. Reads of
 the copied registers have no wait state, except that the first read after a
 fabric reset waits until the first copy has arrived. The copy is refreshed
 continuously from the ``clk`` domain, and the copy that follows an answered
-write holds the written value.
+write holds the written value. A read whose address phase ends with the data
+phase of a write to the same word returns the value that the write leaves.
+
+A read of a copied register returns the value that the ``clk`` domain held
+at most 7 cycles of ``clk`` plus 8 cycles of ``fabric_clk`` before the read's
+data phase ends. A read that ends more than 10 cycles of ``clk`` plus 8
+cycles of ``fabric_clk`` after a tile accepts a site's last result beat finds
+the site in COMPLETED (and in SATURATED, if saturated), with one cycle of
+``clk`` more for each column between the tile and the control region (at
+most 15 at N = 12 and 17 at N = 16). Each bound counts two crossings to
+``fabric_clk`` with their takes (at most 4 cycles of ``fabric_clk`` each),
+one return to ``clk`` with the next capture (at most 4 cycles of ``clk``) and
+up to 3 cycles of ``clk`` in which a counter carry holds that capture. A
+counter counts a site 3 cycles of ``clk`` after its last result beat, plus
+one for each column. The bounds hold with no reset in between.
 
 7.3 Configuration Writes
 ------------------------
@@ -246,8 +279,9 @@ Otherwise it is rejected, leaves the register unchanged and is answered
 ERROR. A write to CONTROL that leaves the tile mask unchanged is applied
 even when the engine is busy. Clearing the enable pauses the queue and the
 walk (the engine stays busy and sites already handed out complete), and
-setting it again resumes them. A write issued while the compute logic is in
-reset, or still waiting when that reset arrives, is answered ERROR.
+setting it again resumes them. A mask that names no tile of the macro holds
+commands at the port (section 4). A write issued while the compute logic is
+in reset, or still waiting when that reset arrives, is answered ERROR.
 
 7.4 Write Pending
 -----------------
@@ -266,6 +300,21 @@ turns from busy to idle. A turn to idle caused by the compute reset raises
 no event: the reset clears the event's register and its pending copy.
 IRQ_STATUS bit 0 is set by that event and cleared by writing 1. If the event and a clearing write meet in one cycle, the bit
 stays set. ``irq`` is the AND of IRQ_STATUS and IRQ_ENABLE.
+
+IRQ_STATUS bit 0 is set at least 5 and at most 14 cycles of ``clk`` (16 at
+N = 16) plus 3 and 9 cycles of ``fabric_clk`` after the ``clk`` edge at which
+the last result beat of the busy period is accepted, or at least 2 and at
+most 5 cycles of ``clk`` plus 3 and 9 cycles of ``fabric_clk`` after the edge
+at which the walk of a command without sites ends. Of the cycles of ``clk``,
+4 take the tile's done to the turn to idle, with one more for each column
+between the tile and the control region and one for a carry of COMPLETED.
+The rest is the status copy's handshake (section 7.2) and the register of
+IRQ_STATUS.
+
+An event not yet raised when ``fabric_rst_n`` falls is dropped, and so is a
+turn to idle before it rises. A turn more than 4 cycles of ``fabric_clk``
+plus 3 cycles of ``clk`` after it rises raises the event as usual, and one in
+between may or may not.
 
 7.6 Counters
 ------------
@@ -337,8 +386,9 @@ values whatever answer the cut write got. A cut write is never applied after
 
 A write is cut when a reset starts between its address phase and its
 answer. The outcomes of a cut configuration write to an idle engine are
-listed below. With the engine busy, a cut write is never applied and any
-answer it gets is ERROR.
+listed below. With the engine busy, a cut write other than a CONTROL write
+that keeps the tile mask is never applied, and any answer it gets is ERROR.
+Such a CONTROL write has the outcomes below.
 
 ==================================  ====================  ==========================
 Reset that cuts the write           Answer                Register afterwards
@@ -353,28 +403,15 @@ A configuration write that no reset meets is answered OKAY after at most 10
 wait states, or ERROR with the first cycle of the response after at most 10
 wait states. A read is answered within 8 wait states.
 
-9. ECO 1: Saturation Interrupt
-==============================
+9. Saturation Interrupt
+=======================
 
-This section holds for ECO 1's macro only, which is release 1.4's with the
-change of the Nassa-DSL Design Specification, section 14. Everything that
-this section does not name behaves exactly as in release 1.4. Its figures
-hold at the nominal clock periods and NUM_TILES = 12.
+Bit 1 of IRQ_ENABLE and IRQ_STATUS reports sites that were completed with
+the saturation flag. The figures of this section hold at the nominal clock
+periods and NUM_TILES = 12.
 
 9.1 Registers
 -------------
-
-The register map of section 7.1 changes in these rows:
-
-=======  ===========  =======  ==========================================  ======  ==========
-Offset   Register     Bits     Field                                       Access  Reset
-=======  ===========  =======  ==========================================  ======  ==========
-0x000    ID           [31:0]   identification                              RO      0x4E445333
-0x020    IRQ_ENABLE   [1]      saturation                                  RW      0
-0x020    IRQ_ENABLE   [31:2]   reserved                                    RO      0
-0x024    IRQ_STATUS   [1]      saturation                                  W1C     0
-0x024    IRQ_STATUS   [31:2]   reserved                                    RO      0
-=======  ===========  =======  ==========================================  ======  ==========
 
 A write of IRQ_ENABLE that writes byte 0 sets bit 1 to ``ahb_wdata[1]``, and
 a write of IRQ_STATUS that writes byte 0 with ``ahb_wdata[1]`` at 1 clears
@@ -431,17 +468,17 @@ both resets, in any overlap                    as the fabric reset alone, whose 
 9.4 Telling the Macros Apart
 ----------------------------
 
-ID reads 0x4E445333 in ECO 1's macro and 0x4E445331 in release 1.4's. In
-release 1.4's macro IRQ_ENABLE bit 1 reads 0 whatever is written; in ECO
-1's it reads back the value written.
+Release 1.4's macro without ECO 1 has no saturation interrupt: its ID reads
+0x4E445331 and its IRQ_ENABLE bit 1 reads 0 whatever is written. Every
+macro with the interrupt reads 0x4E445333 (section 10.3).
 
 10. Derivative nassa_dsl16
 ==========================
 
 This section holds for the derivative ``nassa_dsl16`` only (Nassa-DSL Design
-Specification, section 15). It has sixteen tiles and ECO 1's function, so
-sections 1 to 9 hold for it with N = 16 and with the changes below. Its
-figures hold at the nominal clock periods.
+Specification, section 15). It has sixteen tiles and the saturation
+interrupt, so sections 1 to 9 hold for it with N = 16 and with the changes
+below. Its figures hold at the nominal clock periods.
 
 10.1 Ports
 ----------
@@ -487,7 +524,7 @@ as for ID.
 -----------------------------
 
 Software reads ID first, then the tile count, as below. Word 0x028 is
-reserved in release 1.4's macro and in ECO 1's, and reads 0 there.
+reserved in ``nassa_dsl``, and reads 0 there.
 
 ==============  ===================  =================  =====================  ===================
 ID              Macro                Tiles              TILES (0x028) reads    Saturation bit
@@ -495,7 +532,9 @@ ID              Macro                Tiles              TILES (0x028) reads    S
 0x4E445331      ``nassa_dsl``,       12                 0                      no (IRQ bit 1
                 release 1.4                                                    reads 0)
 0x4E445333      ``nassa_dsl``,       12                 0                      yes
-                ECO 1
+                release 1.4 with
+                ECO 1, and from
+                release 1.6
 0x4E445336      ``nassa_dsl16``      16                 16                     yes
 ==============  ===================  =================  =====================  ===================
 

@@ -327,8 +327,12 @@ A command names an origin and an extent in x, y, z and t and a parity. The
 lattice sequencer walks the box in x-fastest order, with coordinates taken
 modulo the lattice dimensions, and skips sites of the wrong parity (the
 parity of a site is that of ``x + y + z + t``). The linear site index is
-``x + LX * (y + LY * (z + LZ * t))`` modulo ``2**24``. Commands are executed
-in order from a queue of four entries.
+``x + LX * (y + LY * (z + LZ * t))`` modulo ``2**24``. Commands wait in
+order in a queue of four entries. The sequencer takes the next command for
+its setup while it walks the current one, so up to six commands are
+outstanding, four in the queue, one in setup and one in the walk. The
+sequencer's output register can still hold the last site of the command
+before, since the next walk is loaded without waiting for its hand-out.
 
 5.2 Hand-out and credits
 ------------------------
@@ -337,8 +341,15 @@ Each tile may hold up to CREDIT_LIMIT sites between hand-out and the
 acceptance of its last result beat. A site is handed to an enabled tile with
 a credit, by a request on its row's site-request port. Within a row the tiles
 are taken round-robin, and when both rows can take the next site the row
-that did not take the last one is chosen. A credit is taken when the request
-is placed and returned by the tile's ``tile_done``.
+that did not take the last one is chosen. A row can take a site when its
+request port holds no request and one of its enabled tiles had a credit in
+the cycle before, since the row's pick is registered. A credit is taken when
+the request is placed and returned by the tile's ``tile_done``. It can be
+taken again 4 cycles of ``clk`` after the tile's last result beat is
+accepted, and one more for each column between the tile and the control
+region. The done register of the tile's column, the credit count, the
+row's pick and the request register each take one of the edges, and the
+spine adds one done register for each column between.
 
 5.3 Busy and configuration
 --------------------------
@@ -358,12 +369,19 @@ responds OKAY for an applied write and ERROR for a rejected one.
 -----------------
 
 ``rst_n`` is synchronized by three flops, stretched to the flush length of
-16 cycles and carried to each tile through the spine's reset pipeline. While
-the compute logic is in reset or flushing, ``site_flush`` is 1,
-``cmd_ready``, ``site_in_ready``, ``site_req_valid`` and ``site_out_valid``
-are 0, and the queue, sequencer, credits, counters, configuration and every
-tile are cleared. The fabric domain sees the reset through a two-flop
-synchronizer and answers a configuration write that was waiting with ERROR.
+16 cycles and carried to each tile through the spine's reset pipeline. The
+control logic enters reset at the fifth edge of ``clk`` after ``rst_n``
+falls (three synchronizer flops, the stretch and the reset register), and
+the queue, sequencer, credits, counters and configuration are cleared at the
+sixth. The tiles see the stretch through the spine's COLUMNS + 1 registers
+(COLUMNS = NUM_TILES/2) and reset one edge later, COLUMNS + 1 edges after
+the control logic, and ``site_flush`` rises with them. The control logic
+and the tiles leave reset, and ``site_flush`` falls, at the same edge,
+22 + NUM_TILES/2 cycles after ``rst_n`` rises. Each figure is one edge later
+when the synchronizer's first flop misses the edge of ``rst_n``. The cycles
+at the ports are given in the Nassa-DSL Interface Specification, section 5.
+The fabric domain sees the reset through a two-flop synchronizer and answers
+a configuration write that was waiting with ERROR.
 The minimum length of ``rst_n`` is 16 cycles of ``clk`` and 4 cycles of
 ``fabric_clk``, with both clocks running.
 
@@ -373,8 +391,14 @@ The minimum length of ``rst_n`` is 16 cycles of ``clk`` and 4 cycles of
 ``fabric_rst_n`` resets the AHB-Lite slave, its status copy and the
 interrupt. The slave accepts an access in the first cycle after the reset is
 released. The compute domain sees the reset through a two-flop synchronizer,
-clears its half of the crossings and keeps running. The minimum length of
-``fabric_rst_n`` is 4 cycles of ``fabric_clk``.
+clears its half of the crossings and keeps running. The fabric half clears
+the configuration write's toggle one cycle of ``fabric_clk`` after the
+link's reset rises, not in the same edge. A ``fabric_clk`` cycle is longer
+than a ``clk`` cycle, so the cleared toggle passes its synchronizer no
+earlier than the link's reset passes its own, whichever edge each
+synchronizer resolves on, and the compute half's clear blocks the take that
+the cleared toggle would otherwise start (section 12.4). The minimum length
+of ``fabric_rst_n`` is 4 cycles of ``fabric_clk``.
 
 7. Sizing
 =========
@@ -929,7 +953,9 @@ if the bench fails each on its own check. Three further changes to the
 crossings' reset logic pass the bench (no settling count, no hold of the
 status copy while the crossings settle, no block of a configuration take in
 a clear). By reasoning, none of them changes a port in a zero-delay
-simulation with resets of the minimum length.
+simulation with resets of the minimum length. The last of them is caught by
+the crossing-order bench (section 12.4), whose synchronizers resolve in two
+or three edges.
 
 12.2 Module Proofs of the Top's Surviving Mutants
 -------------------------------------------------
@@ -1019,7 +1045,11 @@ copies are written by ``tests/gating/make_reference.py`` from commit c7e4972
 with their module names suffixed. The miters follow section 12.2: every
 output is asserted equal in every cycle, both copies start with every
 register at 0 and their reset asserted in the first cycle, and all inputs
-are free after that. No interface rule is assumed.
+are free after that. No interface rule is assumed. The miter of
+``dsl_ahb_regs`` ties ``sat_event`` to 0 and leaves bit 1 of the read data
+out of the comparison, since the saturation interrupt (section 14), whose
+registers have no gate, adds that bit to IRQ_ENABLE and IRQ_STATUS and sets
+it in ID.
 
 The clocks are free inputs of the multiclock model, in which every edge is a
 step, so a gate and its registers are proved with the clock as it arrives
@@ -1058,6 +1088,36 @@ without the lemmas, which would otherwise fail first.
 A register without a reset starts at 0 in both copies, so a difference
 that would show only from other power-up values is not covered, nor is
 mode ``shift``. The proofs read the RTL, not the netlist.
+
+12.4 Crossing Order
+-------------------
+
+Two synchronizers that capture signals launched in one edge of the other
+clock can resolve on different edges, by skew or metastability, which
+zero-delay simulation of the whole top never shows. The crossing-order bench
+(``tests/cdc_order``, run by ``make cdc-order``) simulates ``dsl_cdc`` and
+``dsl_config`` with a model of the two-flop synchronizer whose latency is
+two or three edges of its clock, set in each instance. Each trial writes
+LATTICE once while a command waits, so that the write is rejected and the
+write toggle is left at 1, lets the engine turn idle and applies
+``fabric_rst_n`` alone for 4 cycles of ``fabric_clk``. LATTICE must keep its
+value through the reset (Nassa-DSL Interface Specification, section 8.2),
+no configuration take may land while the reset runs or the crossing
+settles, and a write after the reset must be applied and answered OKAY. The
+trials take every pair of latencies of the write toggle's and the link
+reset's synchronizers, at nine phases of ``fabric_clk`` against ``clk``, 36
+in all, nine of them with the link reset's synchronizer the later one.
+
+``make cdc-order-fault`` runs two copies of the RTL written by
+``tests/reset_step/break_reset.py`` and passes only if the bench fails each
+on the changed LATTICE: one clears the write toggle in the same edge as the
+link's reset is set, and one takes out the block of a take in a clear (the
+take is neither gated nor cleared while ``compute_clear`` is 1). The other
+crossings that are cleared from both sides, the status request with its
+acknowledge and the saturation event's hold, are not in the bench: by
+reasoning, a fabric reset there can let at most one capture of the status
+bundle through while the fabric half's copy is held in reset, which changes
+no register outside the crossing.
 
 13. Spare Cells
 ===============
@@ -1183,19 +1243,21 @@ runs). Release 1.4's tile therefore repairs as follows:
 These are the repair's own settings; the sign-off constraints are those of
 section 11.
 
-14. ECO 1: Saturation Interrupt
-===============================
+14. Saturation Interrupt
+========================
 
-ECO 1 adds the saturation interrupt of the Nassa-DSL Interface
-Specification, section 9, to release 1.4's top, in metal alone. The tile is
-unchanged. The RTL of release 1.4 stays frozen: the change is a patch that
-the ECO's make target applies to a copy of the RTL and of the top
-testbench, and the copy is the ECO's design.
+The top raises the saturation interrupt of the Nassa-DSL Interface
+Specification, section 9, from its own logic. The tile is unchanged.
+Release 1.4's layout received the same logic by ECO 1, in metal alone on 33
+spare cells with M5 and above unchanged; the ECO's scripts, patches and
+sign-off configuration (``flow/eco1*``, ``eco/``,
+``signoff/nassa_dsl_eco1.toml``) are outside the build and run at commit
+1e64450.
 
-14.1 Change
------------
+14.1 Registers
+--------------
 
-Five registers are added, named as below in the patched RTL:
+Five registers hold the interrupt, named as below in the RTL:
 
 ==================================  ==============  ===============================================
 Register                            Clock           Next state
@@ -1229,155 +1291,47 @@ the second such cycle. ``sat_hold`` has no reset, as the bundle's holding
 register has none: the compute clear zeroes the status request and its
 acknowledge, so after a reset no copy is taken before the first capture has
 written ``sat_hold`` anew. The five registers are plain registers with an
-enable, outside every clock gate, as the spare flops are. The read of IRQ_ENABLE and IRQ_STATUS gains bit 1, ``irq``
-becomes ``(status[0] AND enable[0]) OR (status[1] AND enable[1])``, and the
-read of ID gains bit 1 (0x4E445333).
+enable, outside every clock gate. The read of IRQ_ENABLE and IRQ_STATUS
+holds bit 1, ``irq`` is ``(status[0] AND enable[0]) OR (status[1] AND
+enable[1])``, and the read of ID has bit 1 set (0x4E445333).
 
-14.2 Mapping onto the Spares
-----------------------------
-
-The logic is written with nets that release 1.4's final netlist already
-has, each named in the ECO script by the instance that drives it; the
-script stops if a driver is missing. A net is tapped only where its wires
-lie on M1 to M4, since the changed nets are routed anew below M5 (section
-14.3). In release 1.4's top the enables of SATURATED's and of the bundle's
-clock gates, the compute clear, the copy's take and reset terms, the old
-``irq`` gate's output and the scan output of one spare flop reach M5 and
-above, so these stand in:
-
-- the counter's activity: the complement of its gate enable, inverted by a
-  spare;
-- the status capture: its complement (an existing inverter), inverted by a
-  spare;
-- the compute clear: the NAND of copies of the compute reset's and the link
-  reset's complements, the copy of the first taken nearest the cluster
-  among those routed below M5;
-- the copy's take: the request toggle's XOR with the acknowledge, which is
-  the take whenever the copy's reset term is 0;
-- the copy's reset term: the OR of its two inputs, as NOR and inverter;
-- the old ``irq``: the net after its first buffer, the nearest copy routed
-  below M5.
-
-Every flop used gives its value on QN, and the gates take it as it is:
-
-=============================  ======================================================  ============
-Register or output             Gates (cluster)                                         Domain
-=============================  ======================================================  ============
-``sat_pending``                INV x2 (activity, capture), NOR2 (held and no           ``clk``
-                               capture), NOR2 (neither), NAND2 (the clear), NOR2
-                               (not cleared and not idle); ``u_credits``'s and
-                               ``u_cdc``'s clusters
-``sat_hold``                   AO22 (the mux on the capture, on QN), INV               ``clk``
-                               (``u_cdc``)
-``sat_copy``                   INV (the take's complement), AO22 (the mux on QN),      ``fabric_clk``
-                               NOR2 and INV (the reset term), NOR2 (not reset and
-                               the mux); the event: NOR2 (``u_cdc``'s fabric
-                               cluster)
-``irq_enable_sat``             INV (``ahb_wdata[1]``'s complement, shared), AO22       ``fabric_clk``
-                               (the mux on QN), NOR2 (the reset)
-``irq_status_sat``             NAND2 and NOR2 (the clearing write), NOR2 (held and     ``fabric_clk``
-                               not cleared), OA21 (event OR held, AND not in reset)
-``irq``                        INV (the old ``irq``), OAI21 (OR of bit 1's term)       ``fabric_clk``
-read bit 1                     INV x2 (both new registers), AO22 (words 8 and 9),      ``fabric_clk``
-                               NOR2 (with word 0), OA21 (into the last read gate)
-=============================  ======================================================  ============
-
-That is 5 flops and 28 gates, 33 spare cells: the ``sat_pending`` flop and
-5 gates from ``u_credits``'s cluster, the ``sat_hold`` flop and 3 gates
-from ``u_cdc``'s, and 3 flops and 20 gates from the ``fabric_clk`` clusters
-of ``u_cdc`` and ``u_ahb_regs``. Old gates whose output the change takes
-over stay in place, driving the new gate. No cell is added, removed, moved
-or resized; the spares used leave their ties.
-
-14.3 Routing
-------------
-
-The ECO starts from release 1.4's final database of the top. The changed
-nets are those whose pins change: each net that gains or loses a pin, and
-each new net between spares. Their wires are removed, and the patched
-design is written as DEF. In a scratch session on that DEF every other net
-is made special, with its wires as special wiring, so that the router holds
-it as it stands, and the changed nets alone are routed, on M2 to M4, with M1
-for pin access only. Their routed entries are spliced into the patched DEF,
-whose pins are put in the order of release 1.4's abstract so that the
-database read from it writes the same abstract. M5 to M9 and the vias V4 to
-V8 stay as they are, so the masks from M5 up are reused. The filler cells
-stay as they are (the flow adds no metal fill), and the views, netlist,
-extraction and GDS are written anew from the changed database. The ECO runs
-no timing repair and no trim, since either would add or resize cells. The
-tile, its GDS and its views are release 1.4's, and the top's LEF is
-unchanged.
-
-14.4 Timing and Checks
+14.2 Timing and Checks
 ----------------------
 
-The new paths lie in the control region, within one or two clusters of the
-nets that they use. The ``fabric_clk`` paths have the 2 ns period and the
-AHB ports' 0.8 ns budgets; the ``clk`` path from the counter's gate enable
-to ``sat_pending`` is one gate longer than the gate's own enable path. The
-top's worst setup and hold in each mode and at each corner must stay within
-2 ps of release 1.4's. The ECO's sign-off configuration holds the top's
-limits and judges the frozen layers. Equivalence is judged against the
-patched RTL, synthesized as release 1.4's was. The crossings gain one
-qualified crossing, ``sat_hold`` to ``sat_copy``. The ECO's bench is the
-patched top testbench with the runs of the Nassa-DSL Interface
-Specification, section 9.
-
-14.5 Runs and Checks
---------------------
-
-``make eco1`` applies the patch to a copy of ``rtl/``, ``tb/`` and the test
-cases, synthesizes the patched RTL as the equivalence reference, builds
-release 1.4's top where it is not built, and runs the ECO script, then the
-stock flow's final report, GDS merge and views on the changed database. Its
-sign-off configuration, ``nassa_dsl_eco1``, includes the locked limits of
-the top and judges:
-
-- [frozen] from release 1.4's final database: ports, pins, pin order,
-  outline, placement, base layers and clock tree kept, and M5 to M9 with
-  V4 to V8 unchanged; goals of no cell added, removed, moved or resized.
-  Each exception is listed in the configuration with its reason;
-- equivalence with the synthesized patched RTL, and the crossing
-  ``sat_hold`` to ``sat_copy`` as a qualified crossing, named by the spare
-  instances that hold them;
-- the patched top testbench's runs: all of release 1.4's, with ID's new
-  value, and ``sat_set`` (a saturated site in the workload sets the bit, and
-  a monitor holds every saturated site's delay to the bounds of interface
-  9.2), ``sat_clear`` (a write of 1 clears it), ``sat_meet`` (a clearing
-  write in the cycle before, at and after the event's), ``sat_mask`` (the
-  enable masks ``irq``), ``sat_compute_reset`` (a compute reset alone in each
-  ``clk`` cycle of a status round sets neither bit), ``reset_traffic`` (each
-  reset alone in mid-traffic) and ``first_access`` (an access in the first
-  cycle after each reset ends);
-- coverage and mutants of the patched RTL, as at the top.
-
-On the ECO'd top the project's own checks run as on release 1.4's: every
-chain shifts clean, the used spare flops included; flat timing; clock skew;
-gate arrivals; reset-x; and the hand-off checks, on the ECO'd top's views.
-The tile's database, views and stamps must equal release 1.4's by hash, and
-the ECO'd top's LEF release 1.4's. The record gives the changed nets, the
-layers that changed, and the spare cells used and left.
+The new paths lie in the control region. The ``fabric_clk`` paths have the
+2 ns period and the AHB ports' 0.8 ns budgets, and the ``clk`` path from the
+counter's gate enable to ``sat_pending`` is one gate longer than the gate's
+own enable path. The crossings hold one more qualified crossing,
+``sat_hold`` to ``sat_copy``. The top testbench is the locked testbench with
+the runs of the Nassa-DSL Interface Specification, section 9, added by the
+patch ``eco/eco1_tb.patch``, which ``make top-bench`` applies: ``sat_set`` (a
+saturated site in the workload sets the bit, and a monitor holds every
+saturated site's delay to the bounds of interface 9.2), ``sat_clear`` (a
+write of 1 clears it), ``sat_meet`` (a clearing write in the cycle before,
+at and after the event's), ``sat_mask`` (the enable masks ``irq``),
+``sat_compute_reset`` (a compute reset alone in each ``clk`` cycle of a
+status round sets neither bit), ``reset_traffic`` (each reset alone in
+mid-traffic) and ``first_access`` (an access in the first cycle after each
+reset ends), in the bench runs ``sat`` and ``sat_resets``.
 
 15. Derivative nassa_dsl16
 ==========================
 
 ``nassa_dsl16`` is a second macro of the same engine with sixteen tiles in
 two rows of eight, the count that the requirements plan for. At the 0.889 ns
-period it delivers 16 / (108 x 0.889 ns) = 166.65 million sites per second. It is built on release
-1.4's tile, unchanged, and carries ECO 1's function (section 14) in its RTL.
-Release 1.4's top and ECO 1 stay buildable exactly as they are, and both
-macros can stand on one chip, since the derivative's top level, module, views
+period it delivers 16 / (108 x 0.889 ns) = 166.65 million sites per second.
+It is built on the same tile as ``nassa_dsl`` and from the top's RTL, with
+the saturation interrupt (section 14). Both macros can stand on one chip, since the derivative's top level, module, views
 and cells carry the name ``nassa_dsl16`` and the tile is the same master.
 
 15.1 Sources
 ------------
 
-The derivative's sources are made from release 1.4's by ``make dsl16-src``,
+The derivative's sources are made from the top's by ``make dsl16-src``,
 which copies the RTL, testbenches, tests, model, constraints, flow and
 Makefile into a folder of the build and applies, in order:
 
-- ECO 1's patches (the RTL, testbench and design-description patches of
-  section 14);
+- the top testbench's patch with the saturation runs (section 14.2);
 - the derivative's patches, each a readable diff: NUM_TILES = 16, the ID
   value 0x4E445336 and the TILES register (Nassa-DSL Interface
   Specification, section 10); the top testbench, the reset-x, reset-stepping
@@ -1386,9 +1340,9 @@ Makefile into a folder of the build and applies, in order:
 - a rename of the top level, so that every file and name ``nassa_dsl``
   becomes ``nassa_dsl16``.
 
-The copy builds with its own Makefile, and reads release 1.4's tile views
-from this project's build through a link, so the tile is never built from
-the copy. Nothing that release 1.4, its tile or ECO 1 builds from changes.
+The copy builds with its own Makefile, and reads the tile's views from this
+project's build through a link, so the tile is never built from the copy.
+Nothing that the top or the tile builds from changes.
 
 15.2 Contents at Sixteen Tiles
 ------------------------------
@@ -1497,7 +1451,7 @@ The spine registers of the reset, done and saturation chains are chained from
 column to column as before, so no register-to-register path spans more than
 one column pitch.
 
-The runs of the derivative (run record n1 to n22) set the tree and its
+The runs of the derivative (run record n1 to n34) set the tree and its
 repairs as follows, each change in the derivative's flow patch.
 
 - Clock nets are routed on M5 to M7. On M4 the taps of columns 0 to 3
@@ -1514,6 +1468,17 @@ repairs as follows, each change in the derivative's flow patch.
   the stream inputs out of its hold repair at 8 ps, repairs them at 2 ps
   with 4 ps of setup kept, and makes the port buffer of a stream pin that
   still misses hold a BUFx4f RVT cell where setup allows.
+- Before its repairs the ECO stage takes hold buffers off the port paths of
+  stream pins short of setup, one at a time, while their hold keeps 2 ps
+  and the port keeps one buffer. The hold repairs of the earlier stages can
+  pad a column 30 to 40 ps beyond what the routed wires need (run n25).
+- The matched taps leave the tiles of the east columns up to 15 ps earlier
+  than those of the west ones on the extracted wires (run n28). The ECO
+  stage sizes the last repeater of each column's tap, from BUFx16f to
+  BUFx4f, to centre the column's stream pins between setup at SS and hold
+  at FF, with sign-off's reading of setup 6 ps and of hold 3 ps worse than
+  the stage's own, and changes it only for a gain of 2 ps. In run n34 it
+  changed columns 3, 5, 6 and 7.
 
 15.5 Scan
 ---------
