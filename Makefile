@@ -607,18 +607,19 @@ survivor-proofs-fault:
 # ------------------------------------------------------------------------------
 # Module proofs of the derivative's surviving mutants
 # ------------------------------------------------------------------------------
-# Mutants 0, 5, 23 and 27 of nassa_dsl16's draw survive its bench. The first
+# Mutants 0, 5, 24 and 28 of nassa_dsl16's draw survive its bench. The first
 # three are the same changes as the top's mutants 0, 6 and 1 on other
-# instances, proved by the same harnesses; 27 holds only behind the tile's
-# own sequencer, which its harness includes under the tile's input rules. Mutant 12 inverts one accumulator
-# gate's clock pin and has no proof: it shows only in a result word while
-# its valid is 0 (specification, section 15). Every task must end in PASS,
-# and mutant 5 without its rule, the caught mutant 4 on mutant 23's miter and
-# mutant 27's change on color 0 must each end in FAIL on the outputs.
+# instances, proved by the same harnesses; 28 holds only behind the tile's
+# own sequencer, which its harness includes under the tile's input rules.
+# Mutant 12 inverts one accumulator gate's clock pin and has no proof: it
+# shows only in a result word while its valid is 0 (specification, section
+# 15). Every task must end in PASS,
+# and mutant 5 without its rule, the caught mutant 4 on mutant 24's miter and
+# mutant 28's change on color 0 must each end in FAIL on the outputs.
 # The derivative's mutant and the harness that proves it; the top's harnesses
 # serve where the change is the same.
-DSL16_SURVIVORS       := 0:survivor_0 5:survivor_6 23:survivor_1 27:dsl16_survivor_27
-DSL16_SURVIVOR_FAULTS := survivor_6:5:no_rule survivor_1:4:proof dsl16_survivor_27:27_color0:bmc
+DSL16_SURVIVORS       := 0:survivor_0 5:survivor_6 24:survivor_1 28:dsl16_survivor_28
+DSL16_SURVIVOR_FAULTS := survivor_6:5:no_rule survivor_1:4:proof dsl16_survivor_28:28_color0:bmc
 DSL16_PROOF_DIR       := $(BUILD)/proofs_dsl16
 
 # $(call sby_task_dsl16,HARNESS,MUTANT,TASK,RUN): as sby_task, on the

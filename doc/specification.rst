@@ -1683,8 +1683,8 @@ a design this large for differences that no output uses. Four are proved
 equal at their modules' outputs on miters of the module and its mutant
 (``make survivor-proofs-dsl16``): 0 (``dim_return[3]`` of the sequencer),
 5 (a fit term of the tile's saturation flag, under the rule that a finished
-bank is held until its release), 23 (``direction_beat[1]`` set with a
-header, which the last local beat clears before any use) and 27 (an
+bank is held until its release), 24 (``direction_beat[1]`` set with a
+header, which the last local beat clears before any use) and 28 (an
 accumulator write that no longer waits for ``operand_valid``, proved behind
 the tile's own sequencer, which holds no target of that color and spin
 across a stall). Mutant 12 clocks one accumulator register on the falling

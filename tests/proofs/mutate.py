@@ -42,24 +42,24 @@ MUTANTS = {
 }
 
 # The derivative's own draw, numbered as in its sign-off run. Its survivors 0,
-# 5 and 23 make the same changes as the top's mutants 0, 6 and 1, on other
+# 5 and 24 make the same changes as the top's mutants 0, 6 and 1, on other
 # instances of the same modules.
 DSL16_MUTANTS = {
     0: MUTANTS[0],
     # caught by the bench: beat_spinor never set
     4: MUTANTS[23],
     5: MUTANTS[6],
-    23: MUTANTS[1],
+    24: MUTANTS[1],
     # the write of bank 0, color 1, spin 1 no longer waits for operand_valid
-    27: (
+    28: (
         "rtl/tile/tile_accumulators.sv",
         "            write[b][c][s] <= operand_valid && target_enable[s] && target_color[c]\n",
         "            write[b][c][s] <= (operand_valid || ((b == 0) && (c == 1) && (s == 1)))\n"
         "                           && target_enable[s] && target_color[c]\n",
     ),
-    # Fault case of survivor 27, not in the draw: the same change on color 0,
+    # Fault case of survivor 28, not in the draw: the same change on color 0,
     # spin 0, whose targets the sequencer holds from a reset until a site comes
-    "27_color0": (
+    "28_color0": (
         "rtl/tile/tile_accumulators.sv",
         "            write[b][c][s] <= operand_valid && target_enable[s] && target_color[c]\n",
         "            write[b][c][s] <= (operand_valid || ((b == 0) && (c == 0) && (s == 0)))\n"

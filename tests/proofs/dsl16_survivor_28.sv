@@ -1,8 +1,8 @@
 // =============================================================================
-// dsl16_survivor_27.sv : tile_accumulators and derivative mutant 27 behind the sequencer
+// dsl16_survivor_28.sv : tile_accumulators and derivative mutant 28 behind the sequencer
 // =============================================================================
 
-module dsl16_survivor_27 (
+module dsl16_survivor_28 (
   input logic                  clk,
   input logic                  reset,
   input logic                  scan_en,
