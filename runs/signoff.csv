@@ -16,19 +16,19 @@ nassa_dsl,timed_endpoints,12198
 nassa_dsl,wire_length_um,97298.3
 nassa_dsl16,bench_site_interval_cycles,108
 nassa_dsl16,bench_sites_per_us,166.65
-nassa_dsl16,cell_area_um2,1876.36
+nassa_dsl16,cell_area_um2,1747.59
 nassa_dsl16,core_area_um2,187908
 nassa_dsl16,die_area_um2,188371
 nassa_dsl16,excepted_endpoints,860
 nassa_dsl16,exceptions,8
-nassa_dsl16,hold_slack_ns,0.003249
+nassa_dsl16,hold_slack_ns,0.003199
 nassa_dsl16,max_delays_ns,0.889
 nassa_dsl16,period_ns,0.889
-nassa_dsl16,power_mw,236.793
-nassa_dsl16,setup_slack_ns,0.001398
+nassa_dsl16,power_mw,236.437
+nassa_dsl16,setup_slack_ns,0.002163
 nassa_dsl16,synth_cells,6004
 nassa_dsl16,timed_endpoints,14190
-nassa_dsl16,wire_length_um,120501
+nassa_dsl16,wire_length_um,119373
 nassa_dsl_eco1,bench_site_interval_cycles,108
 nassa_dsl_eco1,bench_sites_per_us,124.98
 nassa_dsl_eco1,cell_area_um2,1526.48
