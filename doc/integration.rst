@@ -87,9 +87,8 @@ on one chip. Its outline is 857.088 x 219.78 um (188,370.8 um2), its
 stream pins lie on the north and south edges in line with its sixteen
 tiles, and its ports are listed in the interface specification, section 10.
 Its clock insertions, the mean arrival at the registers that time its ports
-(run n22), are ``clk`` 617 ps at SS and 408 ps at FF, and ``fabric_clk``
-158 ps and 87 ps. It takes 236.59 mW at the workload at TT, 338 mA at
-0.7 V.
+(run n36), are ``clk`` 608 ps at SS and 397 ps at FF, and ``fabric_clk``
+163 ps and 91 ps. It takes 236.44 mW at the workload at TT.
 
 2. Clocks and Resets
 ====================
@@ -106,18 +105,18 @@ Clock              Period       Use
 In mode shift both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 The macro's own clock trees give the insertion delays below, as the mean
-arrival at the registers that time the ports (sign-off's figures of release
-1.3's layout, run d14). The chip's tree should be balanced to these figures
-at the macro's clock pins. Release 1.2's clock gates lengthened the fabric
-clock's tree from 117 to 187 ps at SS, since most of its registers sit
-behind a gate; release 1.3 drives that clock into a root buffer and brings
-its plain registers to the gated ones, 168 ps at SS.
+arrival at the registers that time the ports (the hand-off's figures of
+release 1.6's layout, run d22). The chip's tree should be balanced to these
+figures at the macro's clock pins. Release 1.2's clock gates lengthened the
+fabric clock's tree from 117 to 187 ps at SS, since most of its registers
+sit behind a gate; release 1.3 drives that clock into a root buffer and
+brings its plain registers to the gated ones.
 
 =================  ===========  ===========
 Clock              SS           FF
 =================  ===========  ===========
-``clk``            522 ps       334 ps
-``fabric_clk``     168 ps       95 ps
+``clk``            513 ps       329 ps
+``fabric_clk``     169 ps       93 ps
 =================  ===========  ===========
 
 ``rst_n`` may be asserted and released at any time. It must stay low for at
@@ -632,9 +631,9 @@ scripts run at commit 1e64450 only.
 -------------------------------
 
 - The derivative misses its own targets of +5 ps at the tiles' stream
-  inputs. Sign-off reads setup +2.2 ps and hold +1.6 ps at the top (run
-  n22), and flat timing reads hold -7.3 ps at ``site_in_valid`` of column 1
-  at FF, with 82 ends below zero, all at stream inputs. The top's input
+  inputs. Sign-off reads setup +2.2 ps and hold +3.2 ps at the top (run
+  n36), and flat timing reads hold -6.1 ps at ``site_in_valid`` of column 1
+  at FF, with 244 ends below zero, all at stream inputs. The top's input
   budgets count from a register whose clock path takes no common-path
   credit with the tiles' pins, so the derates of the eight-column trunk
   take some 20 ps more of the window between setup and hold than at twelve
@@ -656,17 +655,19 @@ scripts run at commit 1e64450 only.
 - The ECO stage's last rule makes the port buffer of a stream pin that still
   misses hold a BUFx4f RVT cell. In run n22 it changed six, those of
   ``site_in_valid`` in columns 0 to 2, and in run n32 none.
+- The ECO stage takes hold buffers off the stream pins' port paths wherever
+  hold has room, down to 2 ps on pins short of setup and to 8 ps plus 3 ps
+  elsewhere, so the earlier stages' hold repairs matter little to the
+  result (run n36: 2,221 taken off, 1,614 left). Their margins and the
+  hold cost of 10 ps a buffer were set from runs n25 to n35, not derived.
 - The ECO stage's sizing of the columns' tap ends counts sign-off's reading
   of the stream pins as 6 ps worse for setup and 3 ps worse for hold than
   its own. Both figures were measured on one layout (run n28), not derived,
   and the sizes it chooses were judged by the stage's own timing, which read
   column 4 some 8 ps better than sign-off in run n30.
 - The derivative is built from a copy of the top's files with patches.
-  Its flow patch also changes two checks in the copy: the spare report takes
-  the leaves of one clock tree as one net, and the gate share counts sixteen
-  tiles. Its bench differs from ECO 1's in four places: sixteen tiles, the
-  ID and TILES, a longer extreme sweep so that every tile takes each extreme
-  site, and a wait for a saturated site in flight before the resets of the
-  saturation tests.
-- The CI time with the derivative's front end was not measured in this
-  release's session.
+  Its flow patch also changes one check in the copy: the gate share counts
+  sixteen tiles. Its bench differs from the top's in four places: sixteen
+  tiles, the ID and TILES, a longer extreme sweep so that every tile takes
+  each extreme site, and a wait for a saturated site in flight before the
+  resets of the saturation tests.

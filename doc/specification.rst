@@ -1573,7 +1573,7 @@ site interval at each tile                     at most 108         sign-off's be
                                                cycles
 die area                                       at most 201,200     sign-off
                                                um2
-release 1.4's tile, top and ECO'd top          equal by hash       release record
+the top's and the tile's own files             unchanged           the copy of ``dsl16-src``
 =============================================  ==================  ================================
 
 CI runs the derivative's sign-off front end (lock, design and bench, with

@@ -616,6 +616,186 @@ give the figure.
      - 857.1 x 219.8 um die
      - `r1_5_release.rst`_
 
+   * - t22
+     - tile
+     - 7dfdcf9
+     - SIGNOFF PASS (working build, without the release bars)
+     - +31.1
+     - 0
+     - +7.8
+     - -
+     - 0
+     - 61.5 % of 9,824 um2
+     - `r1_6_respin.rst`_
+
+   * - d22
+     - top
+     - 7dfdcf9
+     - SIGNOFF PASS with ``--record`` (working build); own checks pass
+     - +10.6
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 644.5 x 219.2 um die
+     - `r1_6_respin.rst`_
+
+   * - n24
+     - nassa_dsl16
+     - 7dfdcf9
+     - ECO stage stopped on an unset variable
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n25
+     - nassa_dsl16
+     - 34ec60f
+     - sign-off slack only: setup -35.6 ps at column 3's stream pins, 279 ends
+     - -35.6
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n26
+     - nassa_dsl16
+     - trial
+     - sign-off slack only: hold buffers off in front of the port buffer
+     - -14.0
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n27
+     - nassa_dsl16
+     - trial
+     - flow final report: the same to the stream margin
+     - -10.0
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n28
+     - nassa_dsl16
+     - trial
+     - sign-off slack only: hold buffers off the whole port path
+     - -2.2
+     - -
+     - +3.2
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n29
+     - nassa_dsl16
+     - trial
+     - flow final report: control aim 6 ps earlier at SS; undone
+     - -0.3
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n30
+     - nassa_dsl16
+     - trial
+     - sign-off slack only: column tap ends sized before the hold buffers
+     - -3.8
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n31
+     - nassa_dsl16
+     - trial
+     - sign-off slack PASS: tap ends sized after the hold buffers
+     - +1.4
+     - 0
+     - +3.2
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n32
+     - nassa_dsl16
+     - trial
+     - ECO stage stopped: a port's only buffer taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n33
+     - nassa_dsl16
+     - trial
+     - sign-off slack PASS, the layout of n31
+     - +1.4
+     - 0
+     - +3.2
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n34
+     - nassa_dsl16
+     - 1729c9e
+     - SIGNOFF OPEN with ``--record``, mutants under the tool row; own checks: 3,214 hold buffers and 1.90 % spares failed, flat hold -6.3 ps
+     - +1.4
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n35
+     - nassa_dsl16
+     - trial
+     - sign-off slack only: hold buffers off every stream pin with hold to spare; 1,614 hold buffers, 2.12 % spares
+     - +2.2
+     - 0
+     - +3.2
+     - -
+     - -
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
+   * - n36
+     - nassa_dsl16
+     - fec7926
+     - SIGNOFF OPEN with ``--record``, mutants under the tool row; own checks pass but flat hold -6.1 ps
+     - +2.2
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 857.1 x 219.8 um die
+     - `r1_6_respin.rst`_
+
 .. _t01_tile_place.rst: t01_tile_place.rst
 .. _t02_tile_place.rst: t02_tile_place.rst
 .. _t03_tile_groute.rst: t03_tile_groute.rst
@@ -640,3 +820,4 @@ give the figure.
 .. _r1_4_release.rst: r1_4_release.rst
 .. _n1_dsl16.rst: n1_dsl16.rst
 .. _r1_5_release.rst: r1_5_release.rst
+.. _r1_6_respin.rst: r1_6_respin.rst
